@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/aachen_ldc.toml
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: help lint cases model bench early ci picture signoff bumps
+.PHONY: help lint cases model bench early ci picture picture-final signoff bumps
 
 help:
 	@echo "make lint      Verilator lint of the RTL"
@@ -23,6 +23,7 @@ help:
 	@echo "make bumps     signoff/bumps.toml, the sign-off feed points, from the floorplan's grid"
 	@echo "make ci        what CI runs"
 	@echo "make picture   the layout picture of the README, from the detail-placed database"
+	@echo "make picture-final  the layout picture of the final database"
 
 # RTL
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -66,6 +67,10 @@ bumps: $(FLOORPLAN_ODB)
 # The README's picture. It needs a display, which xvfb-run provides.
 picture: $(DETAIL_ODB)
 	LDC_ODB=$(DETAIL_ODB) LDC_PNG=$(abspath runs/pictures/detail_place.png) \
+		xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
+
+picture-final: $(FINAL_ODB)
+	LDC_ODB=$(FINAL_ODB) LDC_PNG=$(abspath runs/pictures/final.png) \
 		xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
 
 include flow/views.mk

@@ -50,9 +50,40 @@ scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and is synchronized at assertion and release by ldc_reset_sync"
+# The shift mode only shifts the chains, and sign-off does not search it for
+# crossings, so the resets need no entry there.
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so scan drives the resets directly"
+# TIED AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+  "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst",
+  "m_axi_arcache", "m_axi_arprot"]
+reason = "every read is one 64-byte-aligned INCR burst of four 16-byte beats on ID 0 with fixed cache and protection attributes (Interface of Aachen-LDC, AXI4 read master)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "output pixels are RGB10A2 with alpha always 2'b11 (Interface of Aachen-LDC, Pixel formats)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only (Interface of Aachen-LDC, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[62]", "m_axi_rdata[63]",
+  "m_axi_rdata[94]", "m_axi_rdata[95]", "m_axi_rdata[126]", "m_axi_rdata[127]"]
+reason = "source pixels are RGB10A2 and source alpha is ignored (Interface of Aachen-LDC, Pixel formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid", "m_axi_rlast", "m_axi_rresp[0]"]
+reason = "RID and RLAST are not checked, beats are counted, and RRESP[1] alone marks SLVERR and DECERR (Interface of Aachen-LDC, AXI4 read master)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+  "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "address bits [1:0] and the protection bits are ignored (Interface of Aachen-LDC, AXI4-Lite slave)"
