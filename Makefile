@@ -70,7 +70,7 @@ picture: $(DETAIL_ODB)
 		xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
 
 picture-final: $(FINAL_ODB)
-	LDC_ODB=$(FINAL_ODB) LDC_PNG=$(abspath runs/pictures/final.png) \
+	LDC_ODB=$(FINAL_ODB) LDC_PNG=$(abspath runs/pictures/final.png) LDC_ROUTED=1 \
 		xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
 
 include flow/views.mk

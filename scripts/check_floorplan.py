@@ -78,7 +78,7 @@ def clock_port(iterm):
     net = iterm.getNet()
     key = net.getName() if net else None
     if key not in clock_ports:
-        clock_ports[key] = source_port(net, 12)
+        clock_ports[key] = source_port(net, 64)
     return clock_ports[key]
 
 
@@ -98,10 +98,11 @@ def check_outline(block, floorplan):
         fail(f"starting utilization {100 * start:.1f}% is not {100 * TARGET_UTILIZATION:.0f}%")
     cells = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
                 for inst in block.getInsts()
-                if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith("CORE_WELLTAP"))
+                if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith("CORE_WELLTAP")
+                and not inst.getMaster().isFiller() and not inst.getMaster().getName().startswith("DECAP"))
     placed = (cells + floorplan["macro_area_um2"]) / core_area
     print(f"die {width:.2f} x {height:.2f} um, utilization {100 * start:.1f}% at the floorplan, "
-          f"{100 * placed:.1f}% placed")
+          f"{100 * placed:.1f}% placed (without taps, fill and decap)")
 
 
 def check_macros(block, floorplan):
@@ -183,6 +184,32 @@ def check_pins(block):
                 fail(f"clock pin {name} is not at the middle of the south edge")
 
 
+def scan_loads(net, depth=12):
+    # The SI pins behind a net, through the single-input cells (port, repair
+    # and hold buffers, inverters) that the flow adds after stitching.
+    loads = []
+    nets = [net]
+    for _ in range(depth):
+        following = []
+        for current in nets:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SI":
+                    loads.append(iterm)
+                    continue
+                inst = iterm.getInst()
+                inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+                outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+                if len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential() \
+                        and outputs[0].getNet() is not None:
+                    following.append(outputs[0].getNet())
+        nets = following
+        if not nets:
+            break
+    return loads
+
+
 def check_scan(block):
     first_stages = set()
     flops = {}
@@ -202,7 +229,7 @@ def check_scan(block):
         last = None
         length = 0
         while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            loads = scan_loads(net)
             if len(loads) != 1:
                 break
             inst = loads[0].getInst()
