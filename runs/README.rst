@@ -99,10 +99,19 @@ dash means that the run did not reach the stage that gives the figure.
      - 23,837
    * - 009_balanced_route
      - ed0504e
-     - detailed route of the run 008 tree, iteration 0 done
+     - detailed route of the run 008 tree, iteration 0 done; stopped, continued as run 010
      - 0.16 (global route)
      - 0
      - 10.0 (global route)
      - 0
      - 68,523 (iteration 0)
+     - 23,911
+   * - 010_first_signoff
+     - ed0504e
+     - detailed route, fill, GDS, sign-off in parts
+     - -13.0 (extracted)
+     - -49.3
+     - -16.5 func FF, -91.9 shift SS (extracted)
+     - 0
+     - 0 router, 0 DRC
      - 23,911

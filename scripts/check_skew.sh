@@ -2,7 +2,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: check_skew.sh [-s SPEF_FOLDER] [-c 'slow fast'] [-l LIMIT_PS] [DATABASE]"
+usage="usage: check_skew.sh [-s SPEF_FOLDER] [-c 'slow fast' | -c 'slow=SS fast=FF'] [-l LIMIT_PS] [DATABASE]"
+# A corner given as NAME=FILE reads FILE.spef from the SPEF folder, as
+# sign-off names its parasitics by process corner (SS, FF, TT).
 spef_folder=
 corners="slow fast"
 limit_ps=80
@@ -27,12 +29,14 @@ mkdir -p $work
 
 passed=0
 failed=0
-for corner in $corners; do
+for item in $corners; do
+  corner=${item%%=*}
+  spef_name=${item#*=}
   export SKEW_CORNER=$corner
   export SKEW_SPEF=
   log=$work/$corner.log
   if [ -n "$spef_folder" ]; then
-    SKEW_SPEF=$spef_folder/$corner.spef
+    SKEW_SPEF=$spef_folder/$spef_name.spef
   fi
 
   # Each corner in its own session, so that no latency mixes corners.

@@ -15,17 +15,17 @@ step bumps bash -c "openroad -no_splash -python -exit scripts/bump_sources.py --
 
 # SIGN-OFF
 # OPEN exits 0 like PASS, so the verdict line is printed as well.
-step signoff signoff run signoff/aachen_ldc.toml --out $out
+step signoff signoff run signoff/aachen_ldc.toml --out $out "$@"
 grep -h '^SIGNOFF' $logs/signoff.log
 
 # OWN CHECKS
 step floorplan env LDC_ODB=$results/6_final.odb LDC_FLOORPLAN=build/flow/floorplan.json \
   openroad -no_splash -python -exit scripts/check_floorplan.py
 step vt_mix python3 scripts/check_vt_mix.py $results/6_final.v
-step skew bash scripts/check_skew.sh -s $out/parasitics -c "slow fast typical" $results/6_final.odb
+step skew bash scripts/check_skew.sh -s $out/parasitics -c "slow=SS fast=FF typical=TT" $results/6_final.odb
 step clock_ir python3 scripts/check_clock_ir.py --odb $results/6_final.odb --tables $out/ir --supply 0.7
 step idle_power bash scripts/check_idle_power.sh -d $results/6_final.odb -n $results/6_final.v \
-  -s $out/parasitics/typical.spef
+  -s $out/parasitics/TT.spef
 step scan_shift bash scripts/scan_shift.sh $results/6_final.v
 step xcheck bash scripts/xcheck.sh $results/6_final.v
 

@@ -1,0 +1,150 @@
+010 First routed design, GDS and sign-off
+=========================================
+
+What ran
+--------
+
+``make route`` (eight threads) on the global-route database of run 009,
+then ``make final gds`` (filler cells, the final database, netlist and
+SPEF, GDS) at commit ``9a69dd4``. The flow is that of commit ``78a0164``;
+later commits changed only the sign-off configuration and checks. RTL
+``ed0504e``.
+
+The sign-off command ran on the result in five parts side by side, each
+with its own output folder (``signoff run signoff/aachen_ldc.toml --only
+GROUP --out build/signoff/p_GROUP``, groups timing, decks, logic, layout and
+function with project), so that every class of result was known within half
+an hour. The configuration was that of commit ``9a69dd4``.
+
+Detailed route
+--------------
+
+Thirty-one iterations ended with no violation. The tail was short: 98
+violations after iteration 11, one from iteration 22 to 29, none after 30::
+
+   68523 17043 15044 2981 1330 737 544 364 263 156 129 98 39 27 27 22 20 20 16 16 15 15 1 1 1 1 1 1 1 1 0
+   [INFO DRT-0267] cpu time = 14:23:22, elapsed time = 02:37:13, memory = 20343.04 (MB), peak = 26089.07 (MB)
+   Elapsed time: 2:48:11[h:]min:sec.
+
+Iterations 0 and 1 took 36 and 32 minutes, iteration 2 took 20 and iteration
+3 took 10; every later one took two to five. Run 007's trunk violations are
+gone. Wire length is 1,140,291 um (M2 292,055, M3 381,613, M4 242,771, M5
+79,542, M6 130,832, M7 13,478, none on M1, M8 or M9), with 1,963,473 vias.
+
+Finishing
+---------
+
+Filler cells (243,375), the final report with OpenRCX extraction and the
+GDS took about seven minutes in all (``6_report`` 201 s). Final counts from
+the sign-off layout check: 182,792 placed standard cells without taps and
+fill, 23,911 um2 of standard cells, 16,854 um2 of macros, 58.0% of the core
+(331.29 x 220.86 um die, 326.97 x 216.54 um core).
+
+Sign-off
+--------
+
+=============  =======  ======================================================
+Group          Time     Result
+=============  =======  ======================================================
+function,      25 min   lock, design, bench (16 of 16), coverage (99.7% lines,
+project                 98.9% branches), mutants (90%, 95%), gatesim (24 of
+                        24 on the synthesized and final netlists), goals pass;
+                        record could not run: no ``runs/signoff.csv`` yet
+logic          19 min   structure, equiv, crossings pass; size open (160,046
+                        logic cells against 150,000); rtl fails
+layout         27 min   placement, macros, grid, routing (0 router
+                        violations, no open or short), power, IR pass;
+                        antenna not applicable
+decks          17 min   DRC (0 violations on the judged rules) and LVS pass
+timing         25 min   corners, parasitics, sdc, constrained, exceptions pass;
+                        slack, clocks and electrical fail
+=============  =======  ======================================================
+
+Timing, extracted, with OCV and uncertainty (ns)::
+
+   mode   corner  setup     hold
+   func   SS      -0.0130   +0.0180
+   func   TT      +0.1190   -0.0008
+   func   FF      +0.1721   -0.0165
+   shift  SS      +1.4791   -0.0919
+   shift  TT      +1.6202   -0.0761
+   shift  FF      +1.6955   -0.0637
+
+- Setup at SS misses by 13.0 ps on 8 endpoints (-49.3 ps in all), the
+  crossbar's pixel registers into ``u_filter_1``. Global route had closed
+  setup with +0.16 ps, so extraction reads these paths about 13 ps slower.
+- Functional hold misses by 16.5 ps at FF on 35 endpoints, from
+  ``u_mesh_store/u_parity_event`` on ``core_clk`` into ``u_config`` on
+  ``cfg_clk``. The flow repaired hold with a 10 ps margin at global-route
+  parasitics in a two-corner session.
+- Shift-mode hold misses on the ports: ``cfg_rst_n`` and ``core_rst_n``
+  into the reset synchronizers, and ``s_axil_*`` into ``cfg_clk``
+  registers (107 endpoints at FF, worst -91.9 ps at SS). Sign-off times the
+  shift-mode inputs against a ``core_clk`` register at the mean arrival,
+  and ``cfg_clk`` registers are clocked up to 46 ps later
+  (mean arrival 538 ps against 491 ps at SS). The flow's own SDC has no
+  shift-mode port budget, so these paths were never repaired.
+- Data slew: 582 pins over 320 ps at SS, up to 0.65 ns. All lie on
+  constant-0 nets, each driven by one ``TIELOx1`` cell in a walker
+  (``g_lane[1].u_walker/_12253__18``) with up to 131 loads and 42 fF of wire
+  in the interpolator beside it. Synthesis is hierarchical, so the constant
+  is not propagated into the interpolator's logic.
+- Port buffers: nine ``scan_out`` ports share the last scan flip-flop's
+  output net with logic. Where the RTL's tie cell drove the port with no
+  port buffer, the stitch (``flow/scan_stitch.tcl``) joins the port to
+  that net directly.
+- Clocks: port skew 51.97 ps on ``core_clk`` at SS against 50 ps (4 of 269
+  port registers, mesh-bank read registers); clock slew of 168 ps at TT on
+  26 pins (``u_bist/group_mismatch[88]`` the worst), which pass at SS and FF.
+
+Power and drop on the ``virus`` run (14,407.5 ns of workload, typical
+corner): 98.37 mW, of which 48.06 mW are the twelve macros at the
+specification's 4 mW, 22.20 mW clock, 21.83 mW sequential, 6.28 mW
+combinational and 0.49 mW leakage. Static drop 1.95% (13.7 mV) with the feed
+points of ``signoff/bumps.toml``, against 2.4%.
+
+The rtl proof
+-------------
+
+The final netlist is proved equal to the synthesized one, and the bench
+passes on both, but the proof against the RTL leaves 1,493 of 19,428
+registers, 4 of 175 outputs and 1,536 of 1,668 macro inputs without a
+match. The registers that have no partner show the causes:
+
+- ``u_config.engine_state`` (6 bits in the RTL, 4 in the netlist) and
+  ``u_raster.state``: Yosys recodes state machines. The flow passes
+  ``SYNTH_ARGS`` only to its second synthesis pass, and the first,
+  hierarchical pass already runs ``fsm``.
+- ``m_axis_tdata[31:30]`` and ``[63:62]``: the RTL loads 2'b11 into
+  registers without reset, and synthesis ties the outputs to 1.
+
+A trial synthesis outside the flow, with ``-nofsm`` in both passes, changed
+the netlist (173,048 cells, 19,285 flip-flops) and left 32 registers and the
+4 outputs unmatched (``signoff run --only rtl`` on its ``1_synth.odb``,
+24 minutes). The check gave the same figures on the global-route netlist of
+run 009, which was run as a trial while this route ran.
+
+Own checks on the final data
+----------------------------
+
+- ``check_floorplan.py``: passes after the fix recorded in
+  ``tests/owncheck/README.rst`` (16 chains, 1,226 to 1,227 flip-flops on
+  ``core_clk``, 762 on ``cfg_clk``).
+- ``check_vt_mix.py``: 34,394 SLVT of 182,792 cells, 18.82% (limit 28%).
+- ``scan_shift.sh`` on ``6_final.v``: 40 of 40 checks, every chain shifts.
+- ``xcheck.sh`` on ``6_final.v``: every functional output is known after
+  reset (11 of 11), but ``scan_out`` is unknown in all 212 checked cycles,
+  because each shows its chain's last flip-flop, which has no reset.
+
+What follows
+------------
+
+- Synthesis without state-machine recoding in either pass, so that the
+  rtl proof can match the registers; the alpha bits as constants in the
+  RTL (a change after the freeze, with the rtl report as its reason).
+- Constants across module boundaries: flatten before the constant sweep,
+  or split tie cells per load (``repair_tie_fanout``) after placement.
+- Shift-mode port budgets in the flow's hold repair, and a scan-output
+  buffer gated by ``scan_en`` after stitching.
+- An ECO stage on the routed database for the remaining setup and hold
+  misses.

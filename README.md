@@ -10,11 +10,12 @@ on a 64-bit AXI4-Stream. Firmware loads the mesh and the frame parameters over
 AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 `fakeram_256x128` macros: eight tile banks and four mesh banks.
 
-![Placed design](runs/pictures/detail_place.png)
+![Routed design](runs/pictures/final.png)
 
-The picture is the detail-placed design of run 004 (tile banks along the
-north edge, mesh banks in the south-west, pins by edge), drawn by
-`make picture` from `build/flow/detail_place.odb`.
+The picture is the final database of run 010 with its signal wires (tile
+banks along the north edge, mesh banks in the south-west, pins by edge),
+drawn by `make picture-final`. `make picture` draws the detail-placed
+database.
 
 The output is sent in vertical stripes of `STRIPE_WIDTH` pixels, each stripe
 in raster order. This is a deviation from plain raster order: the rated 1.6
@@ -24,60 +25,66 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**, and no routed database exists yet. The
-RTL is frozen. The flow runs at full size through synthesis, floorplan,
-placement, the clock tree and global routing, and its stages for detailed
-routing, filler cells, the final database, GDS, the hand-off views and
-`make signoff` are written but have not yet completed on this design:
+The design is **not signed off**. Run 010 took it through detailed
+routing, fill and GDS, and the sign-off command judged the result in five
+parts (runs/010_first_signoff.rst). The RTL is frozen.
 
-- Run 007 routed the clock tree of run 006 globally without overflow and
-  with setup and hold met at global-route parasitics, then stopped in
-  detailed routing with 988 violations left after ten iterations. Most were
-  RECTONLY violations at the bends of the double-width clock trunk, so the
-  trunk rule now keeps the layer's own width and double spacing.
-- Run 008 balanced the clock trees by the timer. Estimated skew fell from
-  318 ps to 64 ps on `core_clk` at SS.
-- Run 009 takes that tree with the new trunk rule through global routing
-  (no overflow, setup and hold met at global-route parasitics) and into
-  detailed routing, where the first iteration left no RECTONLY violation.
-  It had not finished detailed routing at this commit.
-- No `signoff run` of the layout checks (timing with extracted parasitics,
-  power, IR, routing, DRC, LVS, equivalence, crossings) has been made, so
-  every such target below is open.
+- Passed: lock, design, bench, coverage, mutants, gatesim, goals;
+  structure, equiv, crossings; placement, macros, grid, routing (no router
+  violation, open or short), power, IR; DRC and LVS; corners, parasitics,
+  sdc, constrained, exceptions. Antenna does not apply to the kit.
+- Open in `signoff/pending`, each with its figure and cause: size, rtl,
+  slack (setup -13.0 ps at SS; hold -16.5 ps at FF in the functional mode
+  and -91.9 ps at SS on the shift-mode ports), electrical (slew on
+  constant nets with one tie cell each, nine scan outputs without a port
+  buffer) and clocks (port skew 52.0 ps against 50, clock slew at TT on 26
+  pins).
+- The record check could not run, because `runs/signoff.csv` did not
+  exist yet. A whole `signoff run --record` was started on the same data;
+  see the closing section of run 010's record for its verdict.
+- Own targets missed: clock skew (119.8 ps on `core_clk` at SS), drop at the
+  clock cells (1.95%), scan outputs unknown after reset in the four-state
+  run. Met: SLVT share (18.8%), scan shift (all 16 chains), floorplan
+  rules.
 
 ## Targets and results
 
 The figures come from the runs named in the last column (run records in
 `runs/`). Bench, coverage and mutant figures are from `signoff run` on the
 RTL of commit `ed0504e`, with the bench of commit `20aaf33`. Every flow run
-from run 004 on used the same RTL. Figures marked as estimates rest on
-placement-estimated parasitics, not extraction.
+from run 004 on used the same RTL. Run 010 is the flow of commit `78a0164`
+carried to GDS at commit `9a69dd4`; its sign-off figures come from
+`signoff run --only GROUP` on that GDS and database with the configuration
+of `9a69dd4`, and its own-check figures from the scripts of commit
+`810208a` and later, as named in its record. Figures marked as estimates
+rest on placement-estimated parasitics, not extraction.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | bench, `signoff --only bench` |
-| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 | met | bench |
-| Bench runs on the RTL | all pass | 12 of 12 | met | bench |
-| Bench runs on the synthesized netlist (`gatesim`) | all pass | 48 of 48 (12 runs x 4 starts) | met on the synthesized netlist; final netlist not made | `signoff --only gatesim`, run 004 netlist |
-| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | `signoff --only coverage,mutants` |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | met | same |
-| Standard cells (synthesis) | planned about 50,000; locked ceiling 100,000 | 173,158 | over the plan and the ceiling | run 004 |
-| Standard-cell area (synthesis) | planned 12,000 um2 | 21,347 um2 | over the plan | run 004 |
-| `TAG_ENTRIES` | 32 to 64 | 64 | chosen | bench, run 004 |
-| Outline | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 53.9% | met at the floorplan | run 004 |
-| Placed setup slack, `core_clk`, SS with OCV and uncertainty | at least -50 ps at this stage, 0 at sign-off | +6.4 ps, TNS 0 | met at placement | run 004 |
-| Setup and hold after the clock tree, func mode, estimate | 0 | setup +0.1 ps SS, hold +8.0 ps FF on `core_clk` | met before routing | run 008 |
-| Global-route overflow | none | 0 | met | runs 007, 009 |
-| Setup and hold at global-route parasitics | 0 | setup +0.16 ps, hold +10.0 ps (margin 10) | met before detailed routing | run 009 |
-| Setup and hold, both modes, extracted, SS and FF | 0 | not run | open | |
-| Clock skew, every register and macro clock pin | at most 80 ps | estimate 63.6 ps `core_clk` and 50.2 ps `cfg_clk` at SS, 57.3 ps and 51.7 ps at FF (318.3 ps on the tree of run 006) | met in the estimate, not on a routed design | run 008 |
-| SLVT share of cells | at most 28% | 25.9% at synthesis | final netlist not made | run 004 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | estimate 1.43% VDD, 1.58% VSS at default activity, placed; 11.1% VDD, 11.3% VSS on the tree at default activity, where the estimated power rose from 67 to 312 mW because the registers under the gates see the full clock only on the tree | open (no sign-off IR run) | runs 004, 006 |
-| IR drop at clock buffers and gates | 1.6% at the workload's power | estimate 1.58% at the clock-gate group placed; about 10.4% VDD and 10.7% VSS at the worst clock cells on the tree (same estimate) | missed in the estimate | runs 004, 006 |
-| Idle standard-cell power | at most 15% of full load | estimate 2.962 mW idle against 61.245 mW `fisheye`, 4.84%, typical corner | met in the estimate, not on the final netlist | run 006 tree |
-| Scan shift through all 16 chains | every chain shifts | 40 of 40 checks, chains of 1,226 to 1,227 flops on `core_clk` and 762 on `cfg_clk` | met on the clock-tree netlist; final netlist not made | run 006 tree |
-| DRC, LVS, antennas, routing | clean | 988 router violations when run 007 was stopped; run 009 in detailed routing (68,523 after iteration 0, none of them RECTONLY) | open | runs 007, 009 |
-| BIST on the final netlist | passes | not run | open | |
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 010 sign-off, bench |
+| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 | met | run 010 sign-off, bench |
+| Bench runs on the RTL | all pass | 16 of 16 items | met | run 010 sign-off |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 010 sign-off |
+| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 010 sign-off |
+| Mutants (all, control) | 85%, 70% | 90%, 95% | met | run 010 sign-off |
+| Standard cells | planned about 50,000; locked ceiling 100,000 (150,000 with the check's margin) | 173,158 at synthesis; 160,046 logic cells, 182,792 placed | over the plan and the ceiling | runs 004, 010 |
+| Standard-cell area | planned 12,000 um2 | 21,347 um2 at synthesis, 23,911 um2 final | over the plan | runs 004, 010 |
+| Outline and utilization | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 54.0% at the floorplan, 58.0% final (cells, taps and macros over the core) | met | run 010 |
+| Setup, extracted, OCV, uncertainty | 0 | func: -13.0 ps SS (8 endpoints, TNS -49.3 ps), +119.0 ps TT, +172.1 ps FF; shift: +1,479 ps SS | missed at SS | run 010 |
+| Hold, extracted | 0 | func: +18.0 ps SS, -0.8 ps TT, -16.5 ps FF (35 endpoints, -182.8 ps); shift: -91.9 ps SS, -76.1 ps TT, -63.7 ps FF (ports) | missed | run 010 |
+| Slew, capacitance, port buffers | clean | 582 pins over 320 ps at SS on constant nets; 9 scan outputs without a port buffer; capacitance clean | missed | run 010 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 119.8 ps SS, 94.8 ps FF, 102.8 ps TT; `cfg_clk` 37.5, 30.4, 32.8 ps | missed on `core_clk` | run 010 |
+| Port skew (sign-off) | 50 ps | 52.0 ps on `core_clk` at SS | missed | run 010 |
+| SLVT share of cells (own check) | at most 28% | 18.82% of 182,792 | met | run 010 |
+| Power, `virus` run, typical | reported | 98.37 mW (macros 48.06, clock 22.20, sequential 21.83, combinational 6.28, leakage 0.49) | reported | run 010 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.95% (13.7 mV) | met | run 010 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.95% VDD, 1.90% VSS; 123 of 4,638 clock cells over | missed | run 010 |
+| Idle standard-cell power (own check) | at most 15% of full load | see run 010's record | open | run 010 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 010 |
+| Four-state run after reset (own check) | every output known | 11 functional outputs known; `scan_out` unknown | missed | run 010 |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, no open or short; DRC 0 on the judged rules; LVS clean; no antenna rules in the kit | met | run 010 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 010 |
+| Final netlist against the RTL (`rtl`) | proved | 1,493 registers, 4 outputs, 1,536 macro inputs unmatched | missed | run 010 |
 
 The cell count is three and a half times the plan's estimate and above the
 locked ceiling. At the plan's 1.6 pixels per cycle the interpolation and
@@ -86,13 +93,6 @@ engine and crossbar (20,000) dominate. ASAP7 cells are small, so the area is
 1.8 times the estimate. Reducing `TAG_ENTRIES` to 32 would save about 9,000
 cells, but the tag unit's slot index is built for 64 entries, and no 32-entry
 figure was measured. The size target stays open in `signoff/pending`.
-
-The IR estimates use the tool's default activity. Before the tree is built,
-a register under a clock gate gets only a fraction of the clock's toggles
-in that estimate, and on the tree it gets all of them, which explains the
-rise in estimated power from 67 to 312 mW (run 008 record). Neither figure
-is the workload's. Sign-off measures power and drop on the `virus` run's own
-activity, with the feed points at the bumps in `signoff/bumps.toml`.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
