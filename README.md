@@ -44,8 +44,8 @@ parts (runs/010_first_signoff.rst). The RTL is frozen.
   see the closing section of run 010's record for its verdict.
 - Own targets missed: clock skew (119.8 ps on `core_clk` at SS), drop at the
   clock cells (1.95%), scan outputs unknown after reset in the four-state
-  run. Met: SLVT share (18.8%), scan shift (all 16 chains), floorplan
-  rules.
+  run. Met: SLVT share (18.8%), scan shift (all 16 chains), idle power
+  (4.95% of full load), floorplan rules.
 
 ## Targets and results
 
@@ -79,7 +79,7 @@ rest on placement-estimated parasitics, not extraction.
 | Power, `virus` run, typical | reported | 98.37 mW (macros 48.06, clock 22.20, sequential 21.83, combinational 6.28, leakage 0.49) | reported | run 010 |
 | Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.95% (13.7 mV) | met | run 010 |
 | IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.95% VDD, 1.90% VSS; 123 of 4,638 clock cells over | missed | run 010 |
-| Idle standard-cell power (own check) | at most 15% of full load | see run 010's record | open | run 010 |
+| Idle standard-cell power (own check) | at most 15% of full load | 3.049 mW idle against 61.586 mW `fisheye`, 4.95%, typical, extracted | met | run 010 |
 | Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 010 |
 | Four-state run after reset (own check) | every output known | 11 functional outputs known; `scan_out` unknown | missed | run 010 |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, no open or short; DRC 0 on the judged rules; LVS clean; no antenna rules in the kit | met | run 010 |
