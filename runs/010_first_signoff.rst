@@ -124,6 +124,57 @@ the netlist (173,048 cells, 19,285 flip-flops) and left 32 registers and the
 24 minutes). The check gave the same figures on the global-route netlist of
 run 009, which was run as a trial while this route ran.
 
+Whole run
+---------
+
+Once every part had been read and the open items written into
+``signoff/pending``, one whole ``signoff run signoff/aachen_ldc.toml
+--record`` ran on the same data at commit ``f8b16ef`` (41 minutes; the
+command runs its checks side by side). It wrote ``runs/signoff.csv`` and
+gave the same figures as the parts::
+
+   OPEN  size         1 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  gatesim      24 of 24 items passed, 871 s
+   PASS  drc          3 of 3 items passed, 1066 s
+   PASS  lvs          7 of 7 items passed, 814 s
+   OPEN  electrical   6 of 13 items passed, 1111 s
+   OPEN  slack        30 of 36 items passed, 1116 s
+   PASS  power        4 of 4 items passed, 1286 s
+   OPEN  rtl          3 of 6 items passed, 1684 s
+   OPEN  clocks       13 of 16 items passed, 1772 s
+   PASS  ir           2 of 2 items passed, 1857 s
+   PASS  routing      6 of 6 items passed, 2517 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN aachen_ldc (not signed off): 23 passed; open: size, rtl, slack, clocks, electrical;
+         not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is OPEN: every failing check is on the pending list. The
+design is not signed off.
+
+Hand-off views
+--------------
+
+``make views`` wrote the GDS, LEF, netlist, SPEF, the SDC of both modes and
+Liberty at slow, fast and typical from the final database, each corner in a
+session of its own, and read them back: abstract 44 of 44 checks, netlist
+with the views 9 of 9 (func) and 8 of 8 (shift). It was run with
+``make -o`` on the final database and GDS, because a change to
+``scripts/check_floorplan.py`` (a placement-stage check) had renewed the
+placement stamp; see below.
+
+A slip in this run
+------------------
+
+``make views`` first started placement again, because
+``scripts/check_floorplan.py`` is an input of the placement stamp and had
+just changed. It was stopped in global placement. It had removed
+``3_place.odb`` and rewritten ``3_2_place_iop.odb`` in the results folder;
+the stage databases in ``build/flow`` (``place.odb`` to ``route.odb``) and
+the final results were untouched. The next run of the flow rebuilds from
+placement.
+
 Own checks on the final data
 ----------------------------
 
@@ -135,6 +186,13 @@ Own checks on the final data
 - ``xcheck.sh`` on ``6_final.v``: every functional output is known after
   reset (11 of 11), but ``scan_out`` is unknown in all 212 checked cycles,
   because each shows its chain's last flip-flop, which has no reset.
+- ``check_skew.sh`` with sign-off's SPEF: ``core_clk`` 119.8 ps at slow,
+  94.8 ps at fast, 102.8 ps at typical (late analysis), against 80 ps;
+  ``cfg_clk`` 37.5, 30.4 and 32.8 ps. The estimate of run 008 read 63.6 ps.
+- ``check_clock_ir.py`` with the layout group's IR tables: 1.952% (VDD)
+  and 1.899% (VSS) at the worst clock cells, against 1.6%.
+- ``check_idle_power.sh`` with the typical SPEF: idle 3.049 mW against
+  61.586 mW for ``fisheye``, 4.95% (limit 15%).
 
 What follows
 ------------

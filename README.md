@@ -25,9 +25,10 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**. Run 010 took it through detailed
-routing, fill and GDS, and the sign-off command judged the result in five
-parts (runs/010_first_signoff.rst). The RTL is frozen.
+The design is **not signed off**: the sign-off verdict is OPEN. Run 010
+took it through detailed routing, fill and GDS, and the sign-off command
+judged the result in five parts and then in one whole run
+(runs/010_first_signoff.rst). The RTL is frozen.
 
 - Passed: lock, design, bench, coverage, mutants, gatesim, goals;
   structure, equiv, crossings; placement, macros, grid, routing (no router
@@ -39,9 +40,9 @@ parts (runs/010_first_signoff.rst). The RTL is frozen.
   constant nets with one tie cell each, nine scan outputs without a port
   buffer) and clocks (port skew 52.0 ps against 50, clock slew at TT on 26
   pins).
-- The record check could not run, because `runs/signoff.csv` did not
-  exist yet. A whole `signoff run --record` was started on the same data;
-  see the closing section of run 010's record for its verdict.
+- A whole `signoff run signoff/aachen_ldc.toml --record` on the same data
+  (commit `f8b16ef`) gave **SIGNOFF OPEN**: 23 checks passed, and size,
+  rtl, slack, clocks and electrical are open. It wrote `runs/signoff.csv`.
 - Own targets missed: clock skew (119.8 ps on `core_clk` at SS), drop at the
   clock cells (1.95%), scan outputs unknown after reset in the four-state
   run. Met: SLVT share (18.8%), scan shift (all 16 chains), idle power
@@ -135,10 +136,18 @@ content of its inputs changes:
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
 final data (`scripts/signoff.sh`: feed points, floorplan rules, SLVT share,
 skew at every corner, drop at the clock cells, idle power, scan shift and
-the four-state simulation). It takes several hours and runs outside CI.
-`make views` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC per
-mode and Liberty per corner) into `build/views`, as listed in the
-integration notes.
+the four-state simulation). It runs outside CI. `scripts/signoff.sh
+--record` also renews `runs/signoff.csv`. `make views` writes the hand-off
+views (GDS, LEF, netlist, SPEF, SDC per mode and Liberty per corner) into
+`build/views`, as listed in the integration notes. `make picture-final`
+draws the routed layout.
+
+Run 010 was built stage by stage from the stage databases of runs 004, 008
+and 009 (same RTL, each stage as its run record gives), not by one `make signoff` from a clean
+checkout, which has not yet been run end to end. On eight threads its
+stages took: detailed route 2 h 48 min, filler cells to final report about
+4 min, GDS about 3 min, views about 15 min; the whole sign-off run 41
+minutes and the own checks about 30 minutes, run one by one.
 
 ## Repository
 
