@@ -84,11 +84,15 @@ Timing, extracted, with OCV and uncertainty (ns)::
   and ``cfg_clk`` registers are clocked up to 46 ps later
   (mean arrival 538 ps against 491 ps at SS). The flow's own SDC has no
   shift-mode port budget, so these paths were never repaired.
-- Data slew: 582 pins over 320 ps at SS, up to 0.65 ns. All lie on
-  constant-0 nets, each driven by one ``TIELOx1`` cell in a walker
-  (``g_lane[1].u_walker/_12253__18``) with up to 131 loads and 42 fF of wire
-  in the interpolator beside it. Synthesis is hierarchical, so the constant
-  is not propagated into the interpolator's logic.
+- Data slew: 582 pins over 320 ps at SS. The worst 145, up to 0.65 ns,
+  lie in the interpolators on two constant-0 nets, each driven by one
+  ``TIELOx1`` cell in a walker (``g_lane[1].u_walker/_12253__18`` with 126
+  loads, ``g_lane[0].u_walker/_12236__17`` with 131; a third in the
+  look-ahead walker has 68) and about 40 fF of wire. Synthesis is
+  hierarchical, so the constant is not propagated into the interpolator's
+  logic. 372 more lie in the crossbar, up to 459 ps, and 65 elsewhere, up
+  to 400 ps: the flow repaired slew on estimated parasitics, and the
+  extracted wires load more.
 - Port buffers: nine ``scan_out`` ports share the last scan flip-flop's
   output net with logic. Where the RTL's tie cell drove the port with no
   port buffer, the stitch (``flow/scan_stitch.tcl``) joins the port to
@@ -193,6 +197,25 @@ Own checks on the final data
   and 1.899% (VSS) at the worst clock cells, against 1.6%.
 - ``check_idle_power.sh`` with the typical SPEF: idle 3.049 mW against
   61.586 mW for ``fisheye``, 4.95% (limit 15%).
+
+A repair trial
+--------------
+
+To size an ECO round, one OpenROAD session (four threads, nothing written)
+read ``6_final.odb``, sign-off's SS and FF SPEF and ``func.sdc`` as sign-off
+reads it. It gave sign-off's own figures before repair (WNS -13.00 ps, TNS
+-49.32 ps, worst hold -16.49 ps). Then:
+
+- ``repair_tie_fanout`` put 351 ``TIELOx1`` and 16 ``TIEHIx1`` cells beside
+  their loads;
+- ``repair_timing -setup -setup_margin 5`` resized 19 cells (16 of them a
+  Vt swap) for WNS +7.2 ps;
+- ``repair_timing -hold -hold_margin 10`` inserted 547 hold buffers for
+  +10.0 ps.
+
+The new cells had no wires in that session, so these figures are only the
+size of the change. The shift-mode port paths, the crossbar slew and the
+scan port buffers were not part of the trial.
 
 What follows
 ------------

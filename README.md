@@ -37,8 +37,8 @@ judged the result in five parts and then in one whole run
 - Open in `signoff/pending`, each with its figure and cause: size, rtl,
   slack (setup -13.0 ps at SS; hold -16.5 ps at FF in the functional mode
   and -91.9 ps at SS on the shift-mode ports), electrical (slew on
-  constant nets with one tie cell each, nine scan outputs without a port
-  buffer) and clocks (port skew 52.0 ps against 50, clock slew at TT on 26
+  two constant nets with one tie cell each and in the crossbar, nine scan
+  outputs without a port buffer) and clocks (port skew 52.0 ps against 50, clock slew at TT on 26
   pins).
 - A whole `signoff run signoff/aachen_ldc.toml --record` on the same data
   (commit `f8b16ef`) gave **SIGNOFF OPEN**: 23 checks passed, and size,
@@ -73,7 +73,7 @@ rest on placement-estimated parasitics, not extraction.
 | Outline and utilization | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 54.0% at the floorplan, 58.0% final (cells, taps and macros over the core) | met | run 010 |
 | Setup, extracted, OCV, uncertainty | 0 | func: -13.0 ps SS (8 endpoints, TNS -49.3 ps), +119.0 ps TT, +172.1 ps FF; shift: +1,479 ps SS | missed at SS | run 010 |
 | Hold, extracted | 0 | func: +18.0 ps SS, -0.8 ps TT, -16.5 ps FF (35 endpoints, -182.8 ps); shift: -91.9 ps SS, -76.1 ps TT, -63.7 ps FF (ports) | missed | run 010 |
-| Slew, capacitance, port buffers | clean | 582 pins over 320 ps at SS on constant nets; 9 scan outputs without a port buffer; capacitance clean | missed | run 010 |
+| Slew, capacitance, port buffers | clean | 582 pins over 320 ps at SS (145 on two tie nets up to 0.65 ns, 372 in the crossbar up to 459 ps); 9 scan outputs without a port buffer; capacitance clean | missed | run 010 |
 | Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 119.8 ps SS, 94.8 ps FF, 102.8 ps TT; `cfg_clk` 37.5, 30.4, 32.8 ps | missed on `core_clk` | run 010 |
 | Port skew (sign-off) | 50 ps | 52.0 ps on `core_clk` at SS | missed | run 010 |
 | SLVT share of cells (own check) | at most 28% | 18.82% of 182,792 | met | run 010 |
