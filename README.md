@@ -123,7 +123,7 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `087e427` it passed all four steps in 40 minutes.
+clone of commit `5691094` it passed all four steps in 25 minutes.
 
 ## Flow and sign-off
 
