@@ -198,6 +198,30 @@ Own checks on the final data
 - ``check_idle_power.sh`` with the typical SPEF: idle 3.049 mW against
   61.586 mW for ``fisheye``, 4.95% (limit 15%).
 
+Where the skew comes from
+-------------------------
+
+The clock paths at SS with sign-off's SPEF (one session, ``report_checks
+-format full_clock_expanded``) to the earliest and to a late sink of
+``core_clk`` show the two sides. The mesh-bank read register hangs on the
+``u_gate_mesh`` tree, three buffer levels deep, with one balance pad
+(arrival times from the capture edge at 1,000 ps)::
+
+   u_gate_mesh/u_icg/GCLK (ICGx2)        1223.6   slew 115.2 ps, 14 fF
+   clkbuf_0_mesh_clk/Y (BUFx8)           1295.1   10 loads
+   clkbuf_3_7_0_mesh_clk/Y (BUFx12)      1365.7   9 loads
+   balance_leaf_18/Y (BUFx4)             1407.1   u_mesh_store/u_mesh_bank[0].u_sram/rdata[111]/CLK
+
+The crossbar's registers hang on the ``u_gate_cache`` tree, six levels
+below the gate and two balance buffers above it, and arrive up to 120 ps
+later at SS (``pixels[226]`` at 583.9 ps against 464.2 ps by
+``check_skew.sh``). The balance step of run 008 aligned the trees by the
+late edge of each gate's tree on placement estimates with M5 clock wires,
+and padded early leaves; with extracted wires the deeper ``cache_clk`` tree
+is slower than that estimate, and the shallow ``mesh_clk`` tree is not. The
+next tree should be balanced on global-route parasitics of the clock nets
+at least, and checked with ``check_skew.sh`` before detailed routing.
+
 A repair trial
 --------------
 
