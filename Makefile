@@ -57,8 +57,9 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
+# SIGNOFF_ARGS go to signoff run, e.g. SIGNOFF_ARGS=--record.
 signoff: views
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 bumps: $(FLOORPLAN_ODB)
 	$(OPENROAD_PYTHON) scripts/bump_sources.py --odb $(FLOORPLAN_ODB) \

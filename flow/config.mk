@@ -27,7 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LDC_MACRO_LIB)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
+# No FSM recoding in either pass: a recoded state register has no partner
+# in the RTL, so sign-off's rtl check cannot prove it or its fan-out. The
+# flow's synthesis script runs its first, hierarchical pass without
+# SYNTH_ARGS, so flow.mk writes a run-time copy whose first pass has -nofsm.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_SCRIPT = $(LDC_BUILD)/synth/synth.tcl
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export POST_SYNTH_TCL = $(LDC_FLOW_DIR)/count_cells.tcl

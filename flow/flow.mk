@@ -18,8 +18,9 @@ ROUTE_ODB := $(FLOW_BUILD)/route.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-# Eight threads, fixed, so that a rerun places exactly as before.
-FLOW_THREADS := 8
+# Twelve threads, fixed, so that a rerun places exactly as before. Detailed
+# routing is most of the run (2 h 48 min at eight threads in run 010).
+FLOW_THREADS := 12
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the command
 # line. DFFHQx4 has no scan twin, and without it Yosys maps to DFFHQN.
@@ -57,6 +58,7 @@ flow-force:
 $(FLOW_STAMPS)/yosys.sha: flow-force
 	@$(STAMP) $@ --sections SOURCES "LIBRARIES AND CORNERS" SYNTHESIS \
 		--files $(RTL_SOURCES) $(MACRO_LIB_SOURCE) scripts/strip_macro_power.py \
+		$(FLOW_HOME)/scripts/synth.tcl \
 		--text '$(RTL_SOURCES) $(FLOW_DONT_USE)'
 
 $(FLOW_STAMPS)/synth.sha: flow-force $(FLOW_RESULTS)/1_2_yosys.v
@@ -118,8 +120,17 @@ $(MACRO_LIB): $(MACRO_LIB_SOURCE) scripts/strip_macro_power.py
 .PHONY: synth floorplan place
 synth: $(SYNTH_ODB)
 
+# The flow's synthesis script with -nofsm in its first, hierarchical pass
+# too (config.mk, SYNTHESIS): a run-time copy, written here and never
+# committed. It stops if the line to change is not found exactly once.
+SYNTH_SCRIPT_COPY := $(FLOW_BUILD)/synth/synth.tcl
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/yosys.sha | $(MACRO_LIB)
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
+	mkdir -p $(dir $(SYNTH_SCRIPT_COPY))
+	[ "$$(grep -c '^  synth -run :fine$$' $(FLOW_HOME)/scripts/synth.tcl)" = 1 ] \
+		|| { echo "$(FLOW_HOME)/scripts/synth.tcl: no single first-pass synth line"; exit 1; }
+	sed 's/^  synth -run :fine$$/  synth -run :fine -nofsm/' $(FLOW_HOME)/scripts/synth.tcl > $(SYNTH_SCRIPT_COPY)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 $(SYNTH_ODB): $(FLOW_STAMPS)/synth.sha

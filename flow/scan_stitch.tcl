@@ -99,6 +99,11 @@ set core_flops [dict get $domains core_clk]
 set cfg_flops [dict get $domains cfg_clk]
 
 # STITCHING
+set scan_and [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$scan_and eq "NULL" || $scan_buffer eq "NULL"} {
+  utl::error FLW 921 "no AND2x2_ASAP7_75t_L or BUFx2_ASAP7_75t_L in the libraries"
+}
 set port 0
 set lengths {}
 foreach {clock flops count} [list core_clk $core_flops [expr {$chains - 1}] cfg_clk $cfg_flops 1] {
@@ -124,22 +129,47 @@ foreach {clock flops count} [list core_clk $core_flops [expr {$chains - 1}] cfg_
       set previous [$output getNet]
     }
 
-    # The RTL ties scan_out low. The tie, or the port buffer behind it, now
-    # takes the chain's last flop instead.
-    set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    # The RTL ties scan_out low. The chain's last flop now reaches the port
+    # through an AND with its scan enable, so that outside shift the port
+    # stays low and known from reset as the RTL's tie kept it, and then
+    # through a buffer that drives the port alone. A port buffer that the
+    # flow already put behind the tie serves as that buffer.
+    set out_bterm [$block findBTerm "scan_out\[$port\]"]
+    set out_net [$out_bterm getNet]
     set driver [net_driver $out_net]
-    set tie ""
+    set last [lindex $order end]
+    lassign [$last getLocation] x y
+    set gate [odb::dbInst_create $block $scan_and "scan_out_gate_$port"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$last findITerm SE] getNet]
+    [$gate findITerm Y] connect $gated
     if {[string match TIELO* [[[$driver getInst] getMaster] getName]]} {
       set tie [$driver getInst]
-      [$block findBTerm "scan_out\[$port\]"] connect $previous
+      if {[llength [$out_net getITerms]] == 1} {
+        $driver disconnect
+        set port_net $out_net
+      } else {
+        set port_net [odb::dbNet_create $block "scan_out_port_$port"]
+        $out_bterm connect $port_net
+      }
+      set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$port"]
+      $buffer setLocation {*}[$tie getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $port_net
     } else {
       set buffer_input [[$driver getInst] findITerm A]
       set tie [[net_driver [$buffer_input getNet]] getInst]
-      $buffer_input connect $previous
+      $buffer_input connect $gated
     }
     if {[string match TIELO* [[$tie getMaster] getName]]} {
       set tie_net [[$tie findITerm L] getNet]
-      if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] == 1} {
+      if {$tie_net eq "NULL"} {
+        odb::dbInst_destroy $tie
+      } elseif {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] == 1} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
       }

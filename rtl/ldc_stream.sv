@@ -31,6 +31,8 @@ module ldc_stream import ldc_pkg::*; (
   logic                    take;
   logic                    beat_valid;
   logic                    beat_frame_last;
+  logic [29:0]             beat_pixel1;
+  logic [29:0]             beat_pixel0;
   logic                    beat_done;
 
   // FIFO
@@ -81,12 +83,17 @@ module ldc_stream import ldc_pkg::*; (
     end
   end
 
+  // The alpha bits of both pixels are constant 1 and held by no register, so
+  // they are known from reset on.
   always_ff @(posedge clk) begin
     if (take) begin
-      m_axis_tdata <= {2'b11, storage[read_pointer].pixel1, 2'b11, storage[read_pointer].pixel0};
+      beat_pixel1 <= storage[read_pointer].pixel1;
+      beat_pixel0 <= storage[read_pointer].pixel0;
       beat_frame_last <= storage[read_pointer].marks.frame_last;
     end
   end
+
+  assign m_axis_tdata = {2'b11, beat_pixel1, 2'b11, beat_pixel0};
 
   // TVALID falls with the port's reset copy, on the edge where the logic
   // behind it enters reset.

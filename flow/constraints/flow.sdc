@@ -16,3 +16,9 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 # cycles for setup and keep the hold check on the launching edge.
 set_multicycle_path -setup -end 10 -from [get_ports scan_en]
 set_multicycle_path -hold -end 9 -from [get_ports scan_en]
+
+# Shift mode budgets the AXI4-Lite inputs against core_clk's mean arrival
+# (shift.sdc), and the cfg_clk registers that take them are clocked later
+# than that (run 010: hold -63.7 ps at FF in shift). A second, hold-only
+# budget on core_clk lets the flow's hold repair see those paths too.
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports -filter "direction == input" s_axil_*]

@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 CLOCK_GATE = re.compile(r"^ICGx")
 INVERTER = re.compile(r"^(INV|CKINVDC)x")
 BUFFER = re.compile(r"^(BUF|HB[0-9])x")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 STATEMENT = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -149,6 +150,9 @@ def next_stops(net, inversions, repeaters, depth=0):
             stops.append(("flop", name, inversions, repeaters))
         elif pin == "A" and (INVERTER.match(master) or BUFFER.match(master)) and "Y" in pins:
             stops += next_stops(pins["Y"], inversions + bool(INVERTER.match(master)), repeaters + 1, depth + 1)
+        elif pin == "A" and SCAN_OUT_GATE.match(master) and "Y" in pins and source(pins.get("B", ""))[0] == "scan_en":
+            # The AND in front of a scan output passes the chain while scan_en is high.
+            stops += next_stops(pins["Y"], inversions, repeaters + 1, depth + 1)
     return stops
 
 
