@@ -15,12 +15,13 @@ GROUTE_ODB := $(FLOW_BUILD)/groute.odb
 CTS_ODB := $(FLOW_BUILD)/cts.odb
 GRT_ODB := $(FLOW_BUILD)/grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/route.odb
+ECO_ODB := $(FLOW_BUILD)/eco.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-# Twelve threads, fixed, so that a rerun places exactly as before. Detailed
+# Fourteen threads, fixed, so that a rerun places exactly as before. Detailed
 # routing is most of the run (2 h 48 min at eight threads in run 010).
-FLOW_THREADS := 12
+FLOW_THREADS := 14
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the command
 # line. DFFHQx4 has no scan twin, and without it Yosys maps to DFFHQN.
@@ -104,9 +105,13 @@ $(FLOW_STAMPS)/route.sha: flow-force $(GRT_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" \
 		--files $(GRT_ODB)
 
-$(FLOW_STAMPS)/final.sha: flow-force $(ROUTE_ODB)
+$(FLOW_STAMPS)/eco.sha: flow-force $(ROUTE_ODB)
+	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" \
+		--files $(ROUTE_ODB) $(SDC_SOURCES) flow/eco_route.tcl
+
+$(FLOW_STAMPS)/final.sha: flow-force $(ECO_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" FINISHING \
-		--files $(ROUTE_ODB)
+		--files $(ECO_ODB)
 
 $(FLOW_STAMPS)/ir_cts.sha: flow-force $(CTS_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" \
@@ -274,6 +279,18 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
+# ECO
+# Repairs on the extracted routed design, then an incremental route of the
+# nets that changed (flow/eco_route.tcl).
+.PHONY: eco
+eco: $(ECO_ODB)
+
+$(ECO_ODB): $(FLOW_STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		LDC_ODB=$(abspath $(ROUTE_ODB)) LDC_OUT=$(abspath $(FLOW_RESULTS)/5_4_eco.odb) \
+		LDC_REPORTS=$(abspath $(FLOW_REPORTS)) LDC_SDC=$(abspath flow/constraints/flow.sdc)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+
 # FINISHING
 # Filler cells (5_3), metal fill where the platform has rules (6_1), the
 # final database, netlist and SPEF (6_report), then the GDS streamed by
@@ -283,7 +300,7 @@ gds: $(FINAL_GDS)
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final.sha
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
-	cp $(ROUTE_ODB) $(FLOW_RESULTS)/5_2_route.odb
+	cp $(ECO_ODB) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_ODB)

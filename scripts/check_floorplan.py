@@ -210,6 +210,37 @@ def scan_loads(net, depth=12):
     return loads
 
 
+def reaches_port(net, port, depth=12):
+    # Whether a chain's last net reaches the port through single-input cells
+    # and the AND that gates each scan output with scan_en (input A passes
+    # the chain while input B, from scan_en, is high).
+    nets = [net]
+    for _ in range(depth):
+        following = []
+        for current in nets:
+            if any(bterm.getName() == port for bterm in current.getBTerms()):
+                return True
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if inst.getMaster().isSequential():
+                    continue
+                inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+                outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+                if len(outputs) != 1 or outputs[0].getNet() is None:
+                    continue
+                if len(inputs) == 1:
+                    following.append(outputs[0].getNet())
+                elif inst.getMaster().getName().startswith("AND2") and iterm.getMTerm().getName() == "A" \
+                        and source_port(inst.findITerm("B").getNet(), 12) == "scan_en":
+                    following.append(outputs[0].getNet())
+        nets = following
+        if not nets:
+            break
+    return False
+
+
 def check_scan(block):
     first_stages = set()
     flops = {}
@@ -241,9 +272,7 @@ def check_scan(block):
             last = inst
             length += 1
             net = inst.findITerm("QN").getNet()
-        ends = [bterm.getName() for bterm in net.getBTerms()] + [
-            iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isInputSignal()]
-        if not any(name == f"scan_out[{chain}]" or name.startswith("BUF") for name in ends):
+        if not reaches_port(net, f"scan_out[{chain}]"):
             fail(f"chain {chain} does not end at scan_out[{chain}]")
         if len(clocks) != 1:
             fail(f"chain {chain} mixes clocks {sorted(str(clock) for clock in clocks)}")
