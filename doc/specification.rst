@@ -1072,3 +1072,8 @@ against 90%) and the mutant bars (27 of 30 and 19 of 20 against 85% and
 or sign-off report, a review finding or a failing test. The commit that
 makes the change states that reason, and the change goes through the bench,
 coverage and mutants again before the flow reruns.
+
+Changes after the freeze: commit ``e62d0a7`` makes the alpha bits of
+``m_axis_tdata`` constants instead of bits of the output register, which has
+no reset; the reason is the rtl report of run 010, in which synthesis tied
+those bits to 1 and the four outputs had no partner in the RTL.

@@ -105,6 +105,17 @@ The RTL is frozen at commit `ed0504e`, the RTL of every flow run from run
 An RTL change after the freeze needs a reason from a report, a review or a
 failing test, and its commit message gives that reason.
 
+Changes after the freeze:
+
+- Commit `e62d0a7`: the alpha bits of `m_axis_tdata` ([31:30] and [63:62])
+  are constants in `ldc_stream` instead of bits of the output register,
+  which had no reset. Reason: sign-off's rtl report of run 010, where
+  synthesis tied those register bits to 1 and the 4 outputs had no partner
+  in the RTL. The output is unchanged from the first beat on; the bench
+  passed 16 of 16 on the change (`signoff run --only lock,design,bench`),
+  and `signoff run --only coverage,mutants` on it gave 99.7% of lines,
+  98.9% of branches and 27 of 30, 19 of 20 mutants caught, as before.
+
 ## Tools
 
 The project needs the machine's EDA tools on the PATH: `signoff` (the
