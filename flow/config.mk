@@ -61,7 +61,12 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(LDC_FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT REPAIR
+# The placement stages drop the floorplan's tie settings from their
+# environment, so repair_place.tcl reads them under names of its own.
 export POST_RESIZE_TCL = $(LDC_FLOW_DIR)/repair_place.tcl
+export LDC_TIELO = $(TIELO_CELL_AND_PORT)
+export LDC_TIEHI = $(TIEHI_CELL_AND_PORT)
+export LDC_TIE_SEPARATION = $(TIE_SEPARATION)
 
 # CLOCK TREE
 # The tree is built without its own non-default rules and without timing
