@@ -67,6 +67,9 @@ export POST_RESIZE_TCL = $(LDC_FLOW_DIR)/repair_place.tcl
 export LDC_TIELO = $(TIELO_CELL_AND_PORT)
 export LDC_TIEHI = $(TIEHI_CELL_AND_PORT)
 export LDC_TIE_SEPARATION = $(TIE_SEPARATION)
+# Slew is repaired 15% below the limit: extraction read up to 459 ps on
+# crossbar nets that the estimates had under 320 ps (run 010).
+export SLEW_MARGIN = 15
 
 # CLOCK TREE
 # The tree is built without its own non-default rules and without timing
@@ -79,9 +82,12 @@ export POST_CTS_TCL = $(LDC_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SDC = $(SDC_FILE)
 export LDC_CLOCK_LAYER = M5
-# Hold is repaired to 10 ps above zero, because the repair sees placement
-# estimates and routing can take some of that back on the paths it fixes.
-export HOLD_SLACK_MARGIN = 10
+# Setup and hold are repaired with margins, because the repairs see
+# estimated parasitics and extraction reads slower: in run 010 setup closed
+# at global route with +0.2 ps and read -13.0 ps extracted at SS, and hold,
+# repaired to +10 ps, read -16.5 ps at FF.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

@@ -109,9 +109,9 @@ $(FLOW_STAMPS)/eco.sha: flow-force $(ROUTE_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" \
 		--files $(ROUTE_ODB) $(SDC_SOURCES) flow/eco_route.tcl
 
-$(FLOW_STAMPS)/final.sha: flow-force $(ECO_ODB)
+$(FLOW_STAMPS)/final.sha: flow-force $(ROUTE_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" FINISHING \
-		--files $(ECO_ODB)
+		--files $(ROUTE_ODB)
 
 $(FLOW_STAMPS)/ir_cts.sha: flow-force $(CTS_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" \
@@ -281,7 +281,10 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.sha
 
 # ECO
 # Repairs on the extracted routed design, then an incremental route of the
-# nets that changed (flow/eco_route.tcl).
+# nets that changed (flow/eco_route.tcl). Not in the chain to the final
+# database: on run 010's routed database its detailed route did not
+# converge (3.56 million violations at 70% of the first pass, 35 GB on three
+# threads, stopped; runs/011_clean_signoff.rst).
 .PHONY: eco
 eco: $(ECO_ODB)
 
@@ -300,7 +303,7 @@ gds: $(FINAL_GDS)
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final.sha
 	rm -f $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
-	cp $(ECO_ODB) $(FLOW_RESULTS)/5_2_route.odb
+	cp $(ROUTE_ODB) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_ODB)
