@@ -235,6 +235,26 @@ dict for {name entry} $info {
     lappend buffered [list $net $depth $tree $driver]
   }
 }
+# Nets that feed a tree root (a clock gate or the register tree's root
+# buffer) are the trunk of every tree below them, so no leaf joins them: in
+# run 011, 25 register-tree leaves moved onto the trunk 60 to 137 um away
+# and made every tree later (sinks 580 to 707 ps after balance).
+set trunk_nets {}
+foreach root $roots {
+  set net [$root getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    lappend trunk_nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![clock_passes $inst]} break
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[signal_pin $inst Input] getNet]
+    }
+  }
+}
 set moved 0
 foreach item [leaf_nets] {
   set net [lindex $item 0]
@@ -254,6 +274,7 @@ foreach item [leaf_nets] {
     foreach candidate $buffered {
       lassign $candidate candidate_net candidate_depth candidate_tree driver
       if {$candidate_depth > $depth || $candidate_depth < $lowest || $candidate_tree ne $tree} continue
+      if {[$candidate_net getName] in $trunk_nets} continue
       lassign [$driver getLocation] driver_x driver_y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance < $best_distance} {
