@@ -115,3 +115,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 router, 0 DRC
      - 23,911
+   * - 011_clean_signoff
+     - e62d0a7
+     - clean make signoff of f2ad8cd: GDS, views, whole sign-off and own checks; ECO trial on run 010 stopped
+     - -20.1 (extracted)
+     - -54.3
+     - -8.3 func FF, -46.9 shift SS (extracted)
+     - 0
+     - 0 router, 0 DRC
+     - 24,290

@@ -12,7 +12,7 @@ AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 
 ![Routed design](runs/pictures/final.png)
 
-The picture is the final database of run 010 with its signal wires (tile
+The picture is the final database of run 011 with its signal wires (tile
 banks along the north edge, mesh banks in the south-west, pins by edge),
 drawn by `make picture-final`. `make picture` draws the detail-placed
 database.
@@ -25,67 +25,75 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**: the sign-off verdict is OPEN. Run 010
-took it through detailed routing, fill and GDS, and the sign-off command
-judged the result in five parts and then in one whole run
-(runs/010_first_signoff.rst). The RTL is frozen.
+The design is **not signed off**. Run 011 was one `make signoff` from a
+clean checkout (commit `f2ad8cd`): synthesis to GDS, the hand-off views,
+the whole sign-off run and the own checks, in 3 h 35 min on fourteen
+threads (runs/011_clean_signoff.rst). Its sign-off verdict was **SIGNOFF
+FAIL** only because one pending row (port buffers) had nothing left under
+it. With that row removed and the other rows given run 011's figures
+(commit `f6207e0`), a second whole `signoff run --record` on the same data
+gave **SIGNOFF OPEN** and wrote `runs/signoff.csv`. The RTL is frozen; one
+change after the freeze is listed below.
 
 - Passed: lock, design, bench, coverage, mutants, gatesim, goals;
   structure, equiv, crossings; placement, macros, grid, routing (no router
   violation, open or short), power, IR; DRC and LVS; corners, parasitics,
   sdc, constrained, exceptions. Antenna does not apply to the kit.
-- Open in `signoff/pending`, each with its figure and cause: size, rtl,
-  slack (setup -13.0 ps at SS; hold -16.5 ps at FF in the functional mode
-  and -91.9 ps at SS on the shift-mode ports), electrical (slew on
-  two constant nets with one tie cell each and in the crossbar, nine scan
-  outputs without a port buffer) and clocks (port skew 52.0 ps against 50, clock slew at TT on 26
-  pins).
-- A whole `signoff run signoff/aachen_ldc.toml --record` on the same data
-  (commit `f8b16ef`) gave **SIGNOFF OPEN**: 23 checks passed, and size,
-  rtl, slack, clocks and electrical are open. It wrote `runs/signoff.csv`.
-- Own targets missed: clock skew (119.8 ps on `core_clk` at SS), drop at the
-  clock cells (1.95%), scan outputs unknown after reset in the four-state
-  run. Met: SLVT share (18.8%), scan shift (all 16 chains), idle power
-  (4.95% of full load), floorplan rules.
+- Open in `signoff/pending`, each with its figure and cause: size (159,940
+  logic cells against 150,000), rtl (31 registers of the tag store),
+  slack (setup -20.1 ps at SS; hold -8.3 ps at FF in the functional mode
+  and -46.9 ps at SS on the reset ports in the shift mode), electrical
+  (slew: 153 pins at SS, crossbar) and clocks (port skew 57.1 ps against
+  50, clock slew at TT on one pin).
+- Own targets missed: clock skew (172.5 ps on `core_clk` at SS, worse than
+  run 010's 119.8), drop at the clock cells (2.11%). Met: SLVT share
+  (18.6%), scan shift (all 16 chains), idle power (6.54% of full load),
+  four-state run (every output known, `scan_out` included), floorplan
+  rules.
+- Better than run 010: rtl (31 registers against 1,493 registers, 4
+  outputs and 1,536 macro inputs), slew (153 pins against 582), port
+  buffers (pass), functional hold (-8.3 ps against -16.5), shift hold
+  (-46.9 ps against -91.9), four-state run. Worse: setup (-20.1 ps against
+  -13.0), skew, port skew and clock-cell drop, which follow the clock tree
+  (its balance step left 127 ps between sinks on estimates, against 59 in
+  run 010).
 
 ## Targets and results
 
-The figures come from the runs named in the last column (run records in
-`runs/`). Bench, coverage and mutant figures are from `signoff run` on the
-RTL of commit `ed0504e`, with the bench of commit `20aaf33`. Every flow run
-from run 004 on used the same RTL. Run 010 is the flow of commit `78a0164`
-carried to GDS at commit `9a69dd4`; its sign-off figures come from
-`signoff run --only GROUP` on that GDS and database with the configuration
-of `9a69dd4`, and its own-check figures from the scripts of commit
-`810208a` and later, as named in its record. Figures marked as estimates
-rest on placement-estimated parasitics, not extraction.
+The figures come from run 011 (runs/011_clean_signoff.rst): the clean
+`make signoff` of commit `f2ad8cd` (RTL `e62d0a7`), whose sign-off figures
+were read again by the second whole sign-off run at commit `f6207e0` on the
+same data, with the same results. Own-check figures come from
+`scripts/signoff.sh` in that `make signoff`. Run 010's figures are in its
+record.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 010 sign-off, bench |
-| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 | met | run 010 sign-off, bench |
-| Bench runs on the RTL | all pass | 16 of 16 items | met | run 010 sign-off |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 010 sign-off |
-| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 010 sign-off |
-| Mutants (all, control) | 85%, 70% | 90%, 95% | met | run 010 sign-off |
-| Standard cells | planned about 50,000; locked ceiling 100,000 (150,000 with the check's margin) | 173,158 at synthesis; 160,046 logic cells, 182,792 placed | over the plan and the ceiling | runs 004, 010 |
-| Standard-cell area | planned 12,000 um2 | 21,347 um2 at synthesis, 23,911 um2 final | over the plan | runs 004, 010 |
-| Outline and utilization | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 54.0% at the floorplan, 58.0% final (cells, taps and macros over the core) | met | run 010 |
-| Setup, extracted, OCV, uncertainty | 0 | func: -13.0 ps SS (8 endpoints, TNS -49.3 ps), +119.0 ps TT, +172.1 ps FF; shift: +1,479 ps SS | missed at SS | run 010 |
-| Hold, extracted | 0 | func: +18.0 ps SS, -0.8 ps TT, -16.5 ps FF (35 endpoints, -182.8 ps); shift: -91.9 ps SS, -76.1 ps TT, -63.7 ps FF (ports) | missed | run 010 |
-| Slew, capacitance, port buffers | clean | 582 pins over 320 ps at SS (145 on two tie nets up to 0.65 ns, 372 in the crossbar up to 459 ps); 9 scan outputs without a port buffer; capacitance clean | missed | run 010 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 119.8 ps SS, 94.8 ps FF, 102.8 ps TT; `cfg_clk` 37.5, 30.4, 32.8 ps | missed on `core_clk` | run 010 |
-| Port skew (sign-off) | 50 ps | 52.0 ps on `core_clk` at SS | missed | run 010 |
-| SLVT share of cells (own check) | at most 28% | 18.82% of 182,792 | met | run 010 |
-| Power, `virus` run, typical | reported | 98.37 mW (macros 48.06, clock 22.20, sequential 21.83, combinational 6.28, leakage 0.49) | reported | run 010 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.95% (13.7 mV) | met | run 010 |
-| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.95% VDD, 1.90% VSS; 123 of 4,638 clock cells over | missed | run 010 |
-| Idle standard-cell power (own check) | at most 15% of full load | 3.049 mW idle against 61.586 mW `fisheye`, 4.95%, typical, extracted | met | run 010 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 010 |
-| Four-state run after reset (own check) | every output known | 11 functional outputs known; `scan_out` unknown | missed | run 010 |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, no open or short; DRC 0 on the judged rules; LVS clean; no antenna rules in the kit | met | run 010 |
-| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 010 |
-| Final netlist against the RTL (`rtl`) | proved | 1,493 registers, 4 outputs, 1,536 macro inputs unmatched | missed | run 010 |
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 011 sign-off, bench |
+| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 | met | run 011 sign-off, bench |
+| Bench runs on the RTL | all pass | 16 of 16 items | met | run 011 sign-off |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 011 sign-off |
+| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 011 sign-off |
+| Mutants (all, control) | 85%, 70% | 90%, 95% | met | run 011 sign-off |
+| Standard cells | planned about 50,000; locked ceiling 100,000 (150,000 with the check's margin) | 173,044 at synthesis; 159,940 logic cells, 188,169 placed | over the plan and the ceiling | run 011 |
+| Standard-cell area | planned 12,000 um2 | 21,329 um2 at synthesis, 24,290 um2 final | over the plan | run 011 |
+| Outline and utilization | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 53.9% at the floorplan, 58.6% final (cells, taps and macros over the core) | met | run 011 |
+| Setup, extracted, OCV, uncertainty | 0 | func: -20.1 ps SS (11 endpoints, TNS -54.3 ps), +150.1 ps TT, +210.1 ps FF; shift: +1,461 ps SS | missed at SS | run 011 |
+| Hold, extracted | 0 | func: +21.6 ps SS, +4.3 ps TT, -8.3 ps FF (29 endpoints, -58.9 ps); shift: -46.9 ps SS, -42.5 ps TT, -37.1 ps FF (reset ports, `s_axil_*`) | missed | run 011 |
+| Slew, capacitance, port buffers | clean | 153 pins over 320 ps at SS, up to 375.9 ps in the crossbar; capacitance and port buffers clean | missed | run 011 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 172.5 ps SS, 108.2 ps FF, 126.8 ps TT; `cfg_clk` 33.0, 24.0, 27.3 ps | missed on `core_clk` | run 011 |
+| Port skew (sign-off) | 50 ps | 57.1 ps on `core_clk` at SS | missed | run 011 |
+| Clock slew (sign-off) | 60 ps at TT | 92.9 ps on 1 of 19,151 clock pins at TT | missed | run 011 |
+| SLVT share of cells (own check) | at most 28% | 18.61% of 188,169 | met | run 011 |
+| Power, `virus` run, typical | reported | 99.49 mW (macros 48.05, clock 23.37, sequential 21.80, combinational 6.27, leakage 0.50) | reported | run 011 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 2.113% VDD (14.8 mV), 1.870% VSS | met | run 011 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 2.113% VDD, 1.870% VSS; 71 (VDD) and 44 (VSS) of 5,242 clock cells over | missed | run 011 |
+| Idle standard-cell power (own check) | at most 15% of full load | 4.091 mW idle against 62.546 mW `fisheye`, 6.54%, typical, extracted | met | run 011 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 011 |
+| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 011 |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, no open or short; DRC 0 on the judged rules; LVS clean; no antenna rules in the kit | met | run 011 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 011 |
+| Final netlist against the RTL (`rtl`) | proved | 31 of 20,245 registers unmatched, all in the tag store; outputs and macro inputs proved | missed | run 011 |
 
 The cell count is three and a half times the plan's estimate and above the
 locked ceiling. At the plan's 1.6 pixels per cycle the interpolation and
@@ -134,7 +142,7 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `5691094` it passed all four steps in 25 minutes.
+clone of commit `f6207e0` it passed all four steps in 31 minutes.
 
 ## Flow and sign-off
 
@@ -142,6 +150,12 @@ Each stage keeps its database in `build/flow` and reruns only when the
 content of its inputs changes:
 
     make place detail_place cts grt route final gds views
+
+The flow runs on fourteen threads, fixed, so that a rerun repeats exactly.
+`make eco` (repairs on the extracted routed database and an incremental
+route, `flow/eco_route.tcl`) is not part of the chain: in a new session the
+detailed router routes every net again over the old wires, and the trial on
+run 010 did not converge (runs/011_clean_signoff.rst).
 
 `make signoff` builds all of them from a clean checkout, then runs
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
@@ -153,12 +167,12 @@ views (GDS, LEF, netlist, SPEF, SDC per mode and Liberty per corner) into
 `build/views`, as listed in the integration notes. `make picture-final`
 draws the routed layout.
 
-Run 010 was built stage by stage from the stage databases of runs 004, 008
-and 009 (same RTL, each stage as its run record gives), not by one `make signoff` from a clean
-checkout, which has not yet been run end to end. On eight threads its
-stages took: detailed route 2 h 48 min, filler cells to final report about
-4 min, GDS about 3 min, views about 15 min; the whole sign-off run 41
-minutes and the own checks about 30 minutes, run one by one.
+Run 011 was one `make signoff` from a clean checkout of commit `f2ad8cd`
+(3 h 35 min on fourteen threads): synthesis, floorplan and global
+placement about 15 minutes, placement repair about 20, clock tree 13,
+global route 27, detailed route 55 (15 iterations), fill to GDS and the
+views about 25, the whole sign-off run about 45 and the own checks about
+25. Run 010 had been built stage by stage from earlier runs' databases.
 
 ## Repository
 
