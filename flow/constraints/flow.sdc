@@ -22,3 +22,8 @@ set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 # than that (run 010: hold -63.7 ps at FF in shift). A second, hold-only
 # budget on core_clk lets the flow's hold repair see those paths too.
 set_input_delay {*}$core_outside -min 0 -add_delay [get_ports -filter "direction == input" s_axil_*]
+
+# The same hold-only budget on cfg_rst_n, which shift mode also times
+# against core_clk (run 011: -46.9 ps at SS into the first synchronizer
+# stage); func.sdc leaves the reset ports' hold check in place for the flow.
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports cfg_rst_n]

@@ -56,12 +56,18 @@ set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 # Its wire to the synchronizer is bounded to one core cycle, and no hold
 # check applies to an asynchronous assertion.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The flow (::ldc_flow_sdc) keeps the ports' hold check, so that it repairs
+# their hold into the first synchronizer stages, which the shift mode checks
+# (run 011: -46.9 ps at SS).
+if {![info exists ::ldc_flow_sdc]} {
+  set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+}
 
 # SCAN PORTS
 # Functional mode never selects SI, so scan_in reaches no timed path here and
-# its delay only completes the port constraints. scan_out follows the last
-# flop of its chain and keeps the stream port's budget.
+# its delay only completes the port constraints. scan_out is the last flop
+# of its chain gated with scan_en, low here, and keeps the stream port's
+# budget.
 set_input_delay {*}$core_outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
