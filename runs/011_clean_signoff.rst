@@ -238,6 +238,9 @@ Next
 - ECO in the route stage's own session (a post-route hook: extraction,
   repairs, legalization and the router again), for the last setup, hold
   and slew misses.
-- Shift-mode hold on the reset ports: a hold budget for the ports into the
-  first synchronizer stages in the flow's SDC.
+- Shift-mode hold on the reset ports: commit ``f43b726`` keeps their hold
+  check in the flow and budgets ``cfg_rst_n`` against ``core_clk`` too; on
+  this run's clock tree the flow then reads -54.5 ps (``cfg_rst_n``) and
+  -10.2 ps (``core_rst_n``) into the first synchronizer stages, which its
+  hold repair will take up in the next run.
 - rtl: the tag store's arrays (tag_x, tag_y and the stage-1 registers).

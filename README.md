@@ -174,6 +174,13 @@ global route 27, detailed route 55 (15 iterations), fill to GDS and the
 views about 25, the whole sign-off run about 45 and the own checks about
 25. Run 010 had been built stage by stage from earlier runs' databases.
 
+Two flow changes came after run 011 and have not yet been through a full
+run: the clock tree balance keeps leaves off the trunk (commit `db5bfab`;
+a trial of the tree stage on run 011's placement gave 169.0 ps of skew on
+estimates against 205.3), and the flow keeps the reset ports' hold check
+with a `core_clk` budget on `cfg_rst_n` (commit `f43b726`), so that it
+repairs the shift-mode hold misses on those ports.
+
 ## Repository
 
 | Folder | Contents |
