@@ -33,7 +33,9 @@ FAIL** only because one pending row (port buffers) had nothing left under
 it. With that row removed and the other rows given run 011's figures
 (commit `f6207e0`), a second whole `signoff run --record` on the same data
 gave **SIGNOFF OPEN** and wrote `runs/signoff.csv`. The RTL is frozen; one
-change after the freeze is listed below.
+change after the freeze is listed below. The flow at the head has two
+changes that no full run has used yet (clock tree balance, reset-port hold;
+see "Flow and sign-off").
 
 - Passed: lock, design, bench, coverage, mutants, gatesim, goals;
   structure, equiv, crossings; placement, macros, grid, routing (no router
