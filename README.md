@@ -144,7 +144,7 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `f6207e0` it passed all four steps in 31 minutes.
+clone of commit `f43b726` it passed all four steps in 27 minutes.
 
 ## Flow and sign-off
 
