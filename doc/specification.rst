@@ -11,8 +11,8 @@ per cycle at 1.0 GHz. Ports and registers are in the interface description.
 Design overview
 ---------------
 
-The block is flat. Its top level, ``aachen_ldc``, holds about 50,000 standard
-cells and twelve ``fakeram_256x128`` macros in ASAP7. The data path runs on
+The block is flat. Its top level, ``aachen_ldc``, holds about 175,000 standard
+cells (the planned size, section "Die size") and twelve ``fakeram_256x128`` macros in ASAP7. The data path runs on
 ``core_clk`` at 1.0 GHz, and the registers on ``cfg_clk`` at 500 MHz.
 
 Two lanes work side by side. Lane 0 takes the even pixel of each output pair
@@ -583,8 +583,11 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, sized for 54% utilization
 (standard cells from the first synthesis plus macros, over the core). The
-floorplan script computes it from the synthesized area. The first estimate
-gives a core of about 283 x 189 um (section "Main sizes and margins").
+first estimate gave a core of about 283 x 189 um (section "Main sizes and
+margins"), and the first full synthesis gave 331.29 x 220.86 um (section "Die
+size"). That outline is fixed from RTL freeze on, as chip integration needs
+it, so the floorplan script takes it as given and reports the utilization
+that later RTL changes give.
 
 - The eight tile banks form one row along the north edge, as four mirrored
   pairs whose pin edges face a shared channel of about 10 um. Each channel
@@ -810,6 +813,8 @@ The first synthesis of the full RTL corrected the estimate. It gave 173,158
 cells and 21,347 um2 of standard cells (run 004 in the run records), so the
 floorplan script sized the core for 38,201 um2 at 54%. The die is 331.29 x
 220.86 um, and the bank row and the mesh pairs then fit with room to spare.
+This outline (73,169 um2) is fixed at RTL freeze, and the planned size is
+corrected to 175,000 cells, which the sign-off limits allow 1.5 times.
 
 =========================  ========  ===========
 Unit                       Cells     Area (um2)

@@ -9,8 +9,8 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048          # macro pins sit on M4 tracks when y is a multiple of this
-UTILIZATION = 0.54
-ASPECT = 1.5              # die width over height
+DIE_WIDTH = 331.29        # outline fixed at RTL freeze
+DIE_HEIGHT = 220.86
 CORE_MARGIN = 2.16        # 40 sites, 8 rows
 HALO = 2.0
 CHANNEL = 10.0            # between the pin edges of a pair
@@ -39,20 +39,13 @@ def macro_size(lef):
     return float(match.group(1)), float(match.group(2))
 
 
-def outline(area):
-    # Die height h with (1.5 h - 2 m) (h - 2 m) = area.
-    a = ASPECT
-    b = -2 * CORE_MARGIN * (a + 1)
-    c = 4 * CORE_MARGIN ** 2 - area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    rows = math.ceil((height - 2 * CORE_MARGIN) / ROW_HEIGHT)
+def outline():
+    rows = math.floor((DIE_HEIGHT - 2 * CORE_MARGIN) / ROW_HEIGHT + 1e-9)
     core_height = rows * ROW_HEIGHT
-    die_height = round(core_height + 2 * CORE_MARGIN, 3)
-    die_width = round(ASPECT * die_height, 3)
     # The core starts on the site grid, which initialize_floorplan keeps.
-    sites = math.floor((die_width - 2 * CORE_MARGIN) / SITE_WIDTH)
+    sites = math.floor((DIE_WIDTH - 2 * CORE_MARGIN) / SITE_WIDTH + 1e-9)
     core_width = sites * SITE_WIDTH
-    return die_width, die_height, (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
+    return DIE_WIDTH, DIE_HEIGHT, (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
 
 
 def pair_slots(kind, first, x, y, width, pair):
@@ -79,8 +72,7 @@ def main():
 
     # OUTLINE
     macro_area = macros * width * height
-    core_area = (cells["cell_area_um2"] + macro_area) / UTILIZATION
-    die_width, die_height, core = outline(core_area)
+    die_width, die_height, core = outline()
     core_x0, core_y0, core_x1, core_y1 = core
     utilization = (cells["cell_area_um2"] + macro_area) / ((core_x1 - core_x0) * (core_y1 - core_y0))
 

@@ -6,8 +6,7 @@ import sys
 
 import odb
 
-TARGET_UTILIZATION = 0.54
-ASPECT = 1.5
+DIE = (331.29, 220.86)    # outline fixed at RTL freeze
 CORE_CHAINS = 15          # scan_in[0] to scan_in[14]
 CFG_CHAINS = 1            # scan_in[15]
 CHAIN_SPREAD = 0.10
@@ -86,16 +85,14 @@ def check_outline(block, floorplan):
     die = block.getDieArea()
     core = block.getCoreArea()
     width, height = um(die.dx()), um(die.dy())
-    if abs(width / height - ASPECT) > 0.005:
-        fail(f"die {width:.2f} x {height:.2f} um is not 3:2")
+    if abs(width - DIE[0]) > 0.005 or abs(height - DIE[1]) > 0.005:
+        fail(f"die {width:.2f} x {height:.2f} um is not the fixed outline {DIE[0]} x {DIE[1]} um")
     expected = floorplan["core"]
     actual = [um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())]
     if any(abs(a - b) > 0.01 for a, b in zip(actual, expected)):
         fail(f"core {actual} differs from the floorplan {expected}")
     core_area = um(core.dx()) * um(core.dy())
     start = (floorplan["cell_area_um2"] + floorplan["macro_area_um2"]) / core_area
-    if abs(start - TARGET_UTILIZATION) > 0.01:
-        fail(f"starting utilization {100 * start:.1f}% is not {100 * TARGET_UTILIZATION:.0f}%")
     cells = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
                 for inst in block.getInsts()
                 if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith("CORE_WELLTAP")

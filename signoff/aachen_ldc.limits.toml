@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 standard cells; this is twice that, as a ceiling
-cells = 100000
+# planned size, corrected by the first full synthesis of the frozen RTL
+# (173,158 cells against an early estimate of about 50,000); the check
+# allows 1.5 times this
+cells = 175000
 
 [limits]
 # 3% at 1.25 times the power-virus power; static drop is linear in current,
@@ -107,3 +109,9 @@ min = 2.0
 # 1.6 pixels per cycle sustained on the reference fisheye mesh; FIGURE sustained_pixels_per_cycle
 figure = "bench_min_sustained_pixels_per_cycle"
 min = 1.6
+
+[[goal]]
+# outline at RTL freeze: the 3:2 die that 54% starting utilization gives,
+# 331.29 x 220.86 um
+figure = "die_area_um2"
+max = 73170

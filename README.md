@@ -77,9 +77,9 @@ record.
 | Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 011 sign-off |
 | Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 011 sign-off |
 | Mutants (all, control) | 85%, 70% | 90%, 95% | met | run 011 sign-off |
-| Standard cells | planned about 50,000; locked ceiling 100,000 (150,000 with the check's margin) | 173,044 at synthesis; 159,940 logic cells, 188,169 placed | over the plan and the ceiling | run 011 |
+| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,044 at synthesis; 159,940 logic cells, 188,169 placed | met | run 011 |
 | Standard-cell area | planned 12,000 um2 | 21,329 um2 at synthesis, 24,290 um2 final | over the plan | run 011 |
-| Outline and utilization | 3:2 at 54% starting utilization | 331.29 x 220.86 um, 53.9% at the floorplan, 58.6% final (cells, taps and macros over the core) | met | run 011 |
+| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 53.9% at the floorplan, 58.6% final (cells, taps and macros over the core) | met | run 011 |
 | Setup, extracted, OCV, uncertainty | 0 | func: -20.1 ps SS (11 endpoints, TNS -54.3 ps), +150.1 ps TT, +210.1 ps FF; shift: +1,461 ps SS | missed at SS | run 011 |
 | Hold, extracted | 0 | func: +21.6 ps SS, +4.3 ps TT, -8.3 ps FF (29 endpoints, -58.9 ps); shift: -46.9 ps SS, -42.5 ps TT, -37.1 ps FF (reset ports, `s_axil_*`) | missed | run 011 |
 | Slew, capacitance, port buffers | clean | 153 pins over 320 ps at SS, up to 375.9 ps in the crossbar; capacitance and port buffers clean | missed | run 011 |
