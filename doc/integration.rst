@@ -20,12 +20,41 @@ Pin            Period    Source
 =============  ========  ====================================================
 
 ``cfg_clk`` must come from the divider next to the ``core_clk`` source, with
-its rising edges aligned to those of ``core_clk``. The block has no
-synchronizers between the two, and its paths between them are timed as
-synchronous paths. The chip constraints must therefore declare ``cfg_clk`` as
-a clock generated from ``core_clk`` by division by two, and the chip's clock
-tree must balance the two at the block pins like any other synchronous pair.
-In the shift mode both pins carry the 100 MHz scan clock.
+its rising edges aligned to those of ``core_clk`` at the block pins. The
+block has no synchronizers between the two, and its paths between them are
+timed as synchronous paths. The chip constraints must therefore declare
+``cfg_clk`` as a clock generated from ``core_clk`` by division by two, as the
+block's own SDC does at its pins, and the chip's clock tree must balance the
+two pins like any other synchronous pair. In the shift mode both pins carry
+the 100 MHz scan clock in phase.
+
+The block's trees add the insertion delays below. Earliest and latest are
+the minimum and maximum clock tree path arcs of the timing model of each
+corner (rise and fall). The skew is our own check over every register and
+macro clock pin, from the extracted final database with the block's
+derates. All figures are from run 011.
+
+============  ======  ==============  ==============  ============
+Clock         Corner  Earliest (ps)   Latest (ps)     Skew (ps)
+============  ======  ==============  ==============  ============
+``core_clk``  SS      397 to 403      574 to 629      172.5
+``core_clk``  TT      297 to 306      426 to 452      126.8
+``core_clk``  FF      237 to 247      347 to 364      108.2
+``cfg_clk``   SS      477 to 540      521 to 601      33.0
+``cfg_clk``   TT      359 to 384      394 to 422      27.3
+``cfg_clk``   FF      289 to 300      319 to 332      24.0
+============  ======  ==============  ==============  ============
+
+The specification allows 80 ps of skew per clock, so ``core_clk`` misses it
+at every corner. Sign-off's port skew check read 57.1 ps on ``core_clk`` at
+SS, against its limit of 50 ps (run 011).
+
+The chip analysis takes these delays from the timing models. Note that our
+own check reads the ``core_clk`` latencies at SS as 505.2 to 677.7 ps, with
+the late derate, and the model's arcs do not match them even with the
+derate taken out. We have not yet traced the difference, so the chip's
+clock balancing should not rest on either figure alone before the release
+run.
 
 Resets
 ------
@@ -38,6 +67,12 @@ registers that distribute it), and the register domain two ``cfg_clk`` cycles
 after its pin. A pin needs no timing relation to either clock.
 What a reset of one domain alone does, and what the ports show during it, is
 given in the interface description, section "Resets".
+
+The functional SDC bounds each reset pin's path to its synchronizer to 1 ns,
+without clock latency, and sets no hold check on it. The shift mode times
+the reset pins against the shift clock, and there run 011 missed hold by
+46.9 ps at SS into the first synchronizer stages. The flow at the head
+repairs that hold, which no full run has confirmed yet.
 
 The NoC bridge on the AXI4 read port must be reset with ``core_rst_n``. A core
 reset abandons every outstanding read, and data of a burst issued before the
@@ -88,19 +123,23 @@ a cycle, and the average need is derived in the specification, section
 Pins
 ----
 
-=====  ============================================  ======
-Edge   Pins                                          Count
-=====  ============================================  ======
-north  ``m_axi_*``                                   203
-east   ``m_axis_*``                                  68
-west   ``s_axil_*``, ``irq``                         121
-south  ``core_clk``, ``cfg_clk``, ``core_rst_n``,    38
+The outline is 331.29 x 220.86 um. Every signal pin is a 0.4 um deep shape
+on the edge of its interface, as the abstract of run 011 has them.
+
+=====  ============================================  ======  ==========
+Edge   Pins                                          Count   Layers
+=====  ============================================  ======  ==========
+north  ``m_axi_*``                                   203     M5, M7
+east   ``m_axis_*``                                  68      M4, M6
+west   ``s_axil_*``, ``irq``                         121     M4, M6
+south  ``core_clk``, ``cfg_clk``, ``core_rst_n``,    38      M5, M7
        ``cfg_rst_n``, ``test_mode``, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
-=====  ============================================  ======
+=====  ============================================  ======  ==========
 
 The AXI4 pins are spread over the tile bank row along the north edge. The
-clock pins are at the middle of the south edge.
+clock pins are at the middle of the south edge (``core_clk`` at x = 164.3 um,
+``cfg_clk`` at 167.0 um).
 
 Port timing
 -----------
@@ -117,25 +156,83 @@ Port                       Clock         Outside the block   Period
 scan and test pins         shift clock   4 ns in and out     10 ns
 =========================  ============  ==================  ======
 
-The AXI4-Lite port is timed against ``cfg_clk`` at the block pins, so the
-chip must time its side against the same divided clock.
+Each budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The AXI4-Lite port is timed against ``cfg_clk`` at the
+block pins, so the chip must time its side against the same divided clock.
+
+The block is not signed off, and its timing is open in three places (run
+011, extracted, with OCV):
+
+==========================  ============================================
+Check                       Result
+==========================  ============================================
+setup, functional mode      -20.1 ps at SS (11 endpoints), +150.1 ps at
+                            TT, +210.1 ps at FF
+hold, functional mode       +21.6 ps at SS, +4.3 ps at TT, -8.3 ps at FF
+                            (29 endpoints)
+hold, shift mode            -46.9 ps at SS on the reset pins and
+                            ``s_axil_*``
+==========================  ============================================
 
 Power and IR drop
 -----------------
 
 The block expects a bump grid of 50 um pitch over its whole outline, VDD and
-VSS alternating as a checkerboard centred on the block, feeding its M8 and M9
-mesh. It models each bump as feed points under a 16 um pad. A chip bump or
-via stack that is smaller than that concentrates the current and raises the
-drop inside the block.
+VSS alternating as a checkerboard centred on the block: 17 VDD and 18 VSS
+bumps, the first VSS bump at (15.645, 10.43) um. Each bump must land on the
+block's M9 straps of its net. We model each bump as four feed points on
+those straps under a 16 um pad. A chip bump or via stack that is smaller
+than that concentrates the current and raises the drop inside the block.
+
+==========  ==============================================================
+Layers      Use
+==========  ==============================================================
+M9          VDD and VSS straps, the supply pins of the abstract: 13 per
+            net, 25 um apart, 2 um wide (1.6 um on the four westmost), over
+            the core height
+M8          mesh under the M9 straps, covered in the abstract
+M5 to M7    straps
+M1, M2      standard-cell rails
+==========  ==============================================================
 
 Static drops of the levels add, so the chip's budget must be shared between
 them. The block's share is 3% on VDD and on VSS at 1.25 times its power-virus
 power, from the bumps to every cell, and 2% at its clock buffers and clock
-gates. The chip must keep its own drop, from the supply to the bumps, within
-its total budget less these figures. The block's IR-drop figures are
-estimates, because its SRAMs have no characterized power (4 mW per tile bank
-and 2.5 mW per mesh bank at 1 GHz are assumed).
+gates. A static drop is linear in the current, so the figures at 1.25 times
+are the sign-off figures at the workload's power times 1.25. The block uses
+this much of its share (run 011):
+
+=====  ===============  ===============  ====================  =============
+Net    Worst cell at    Worst cell at    Worst clock cell at   Clock cells
+       workload power   1.25 times       1.25 times            over 2%
+=====  ===============  ===============  ====================  =============
+VDD    14.8 mV (2.11%)  18.5 mV (2.64%)  18.5 mV (2.64%)       71 of 5,242
+VSS    13.1 mV (1.87%)  16.4 mV (2.34%)  16.4 mV (2.34%)       44 of 5,242
+=====  ===============  ===============  ====================  =============
+
+The block therefore stays within its 3% on both nets and exceeds its 2% at
+the clock cells. The worst clock buffers lie in the channels of the tile
+bank row (VDD) and beside the mesh banks (VSS). The four clock gates in the
+gate group at the die centre see at most 1.25% (VDD) and 1.54% (VSS) at 1.25
+times. The chip must keep its own drop, from the supply to the bumps, within
+its total budget less the block's figures. The maps are listed under
+"Hand-off views".
+
+============  ==========  ========================================
+Workload      Power       Content
+============  ==========  ========================================
+``virus``     99.49 mW    macros 48.05 (assumed), clock 23.37,
+                          sequential 21.80, combinational 6.27,
+                          leakage 0.50
+``fisheye``   62.55 mW    standard cells only
+idle          4.09 mW     standard cells only, 6.54% of
+                          ``fisheye``
+============  ==========  ========================================
+
+The figures are from run 011, at the typical corner (0.7 V) on the
+extracted final netlist. The virus run keeps all eight tile banks busy every
+cycle with random pixels and continuous fills. The ``fisheye`` and idle
+figures leave the SRAMs out, because the SRAMs have no power model.
 
 Routing layers
 --------------
@@ -153,61 +250,129 @@ Pin                     Use
 ``test_mode``           1 in scan test, bypasses the reset synchronizers
 ``scan_en``             1 during shift, opens the block's clock gates
 ``scan_in[15:0]``       16 chain inputs
-``scan_out[15:0]``      16 chain outputs
+``scan_out[15:0]``      16 chain outputs, each the last flip-flop of its
+                        chain gated by ``scan_en``
 ======================  ===================================================
 
-Each chain holds flip-flops of one clock domain only, and the chain lengths
-differ by less than 10%. Shift runs at 100 MHz on both clock pins. In test
-mode the memory test is started and observed by the scan patterns. In the
-functional mode ``test_mode`` and ``scan_en`` must be held at 0.
+Each chain holds flip-flops of one clock domain only. Chains 0 to 14 hold
+the ``core_clk`` flip-flops, 1,226 each (1,227 on chain 14), and chain 15
+holds the 760 ``cfg_clk`` flip-flops (run 011). The longest chain sets the
+shift time, about 12.3 us a load at 100 MHz. Shift runs on both clock pins.
+In test mode the memory test is started and observed by the scan patterns.
+In the functional mode ``test_mode`` and ``scan_en`` must be held at 0, and
+``scan_out`` is then low.
+
+Estimates and known limits
+--------------------------
+
+These figures rest on estimates, and the chip must allow for them:
+
+- The SRAMs have no characterized power. We assume 4 mW per tile bank and
+  2.5 mW per mesh bank at 1 GHz, and sign-off holds every bank at 4 mW. Every
+  power and IR-drop figure of the block is therefore an estimate.
+- The SRAMs have a typical timing view only. The block's own analysis
+  derates their cells by 10% (0.90 early, 1.10 late) on top of the 5% on all
+  cells and nets, at every corner. The timing models carry no derate, so the
+  SRAM delays in them are the typical view's at SS and FF too.
+- The SRAM model has no GDS. The block's GDS holds an empty
+  ``fakeram_256x128`` cell in the place of each SRAM, and DRC and LVS do not
+  look inside the macros.
+- The bump model (feed points under a 16 um pad) sets the IR-drop figures.
+
+Known limits:
+
+- The output is sent in stripes, and the rated 1.6 pixels per cycle holds
+  for stripes of up to 128 pixels only.
+- Open sign-off items of run 011: 159,940 logic cells against 150,000, 31
+  registers of the tag store without a partner in the RTL, the timing above,
+  153 pins over the 320 ps slew limit at SS in the crossbar, port skew and
+  one clock pin over the clock slew limit at TT.
+- Two flow changes after run 011 (clock tree balance, reset-pin hold) have
+  not been through a full run. The release run will renew every figure in
+  these notes.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the block into ``build/views`` from the
-final database and GDS, and reads each of them back before it passes.
+final database and GDS, reads each of them back, and checks them as the
+receiving team would (``flow/check_views.tcl`` and
+``scripts/check_handoff.py``). ``make ir-maps`` writes the IR maps into
+``build/views/ir`` from the tables of the last whole sign-off run. The
+counts in the table are those of run 011.
 
-==========================  ==============================  ==================================
-File                        Contents                        Made by
-==========================  ==============================  ==================================
-``aachen_ldc.gds``          layout                          the flow's GDS, streamed by KLayout
-``aachen_ldc.lef``          abstract with outline, pins     ``write_abstract_lef
-                            and obstructions                -bloat_occupied_layers``, with the
-                                                            pin shapes cut out of the covers
-``aachen_ldc.v``            netlist without fillers, taps   ``write_verilog -remove_cells``
-                            and decaps
-``aachen_ldc.spef``         parasitics of the routed nets   ``extract_parasitics`` with the
-                                                            kit's ``rcx_patterns.rules``
-``aachen_ldc_func.sdc``     constraints of the functional   ``write_sdc`` after ``func.sdc``,
-                            mode                            with the tree built and the SPEF
-                                                            read
-``aachen_ldc_shift.sdc``    constraints of the shift mode   the same from ``shift.sdc``
-``aachen_ldc_slow.lib``     timing model at SS, 0.63 V      ``write_timing_model`` with the SS
-                                                            Liberty only
-``aachen_ldc_fast.lib``     timing model at FF, 0.77 V      the same with the FF Liberty only
-``aachen_ldc_typical.lib``  timing model at TT, 0.70 V      the same with the TT Liberty only
-==========================  ==============================  ==================================
+==============================  ==============  ===================================================
+File                            Corner or mode  Holds, and leaves out
+==============================  ==============  ===================================================
+``aachen_ldc.gds``              all             the layout, with an empty cell for each SRAM
+``aachen_ldc.lef``              all             outline, 430 signal pins, VDD and VSS on M9,
+                                                obstructions on M1 to M9 and the threshold-voltage
+                                                implant layers; no antenna data
+``aachen_ldc.v``                all             flat netlist of 188,181 instances with the 12
+                                                SRAMs; no fillers, taps or decaps, no supply ports
+``aachen_ldc_slow.spef``,       SS, FF, TT      extracted parasitics of 187,993 nets with
+``aachen_ldc_fast.spef``,                       coupling capacitance (below 0.1 fF grounded)
+``aachen_ldc_typical.spef``
+``aachen_ldc_func.sdc``         functional      clocks, uncertainty, port budgets, driving cells
+                                                and loads, derates, case analysis and the reset
+                                                exceptions
+``aachen_ldc_shift.sdc``        shift           both clocks at 10 ns, every port against them,
+                                                ``test_mode`` and ``scan_en`` at 1, derates; no
+                                                reset exceptions
+``aachen_ldc_slow.lib``         SS, 0.63 V,     timing model of the functional mode: setup, hold,
+                                100 C           clock-to-output and clock insertion arcs, VDD and
+                                                VSS as pg_pins; no derates, no power, no slew or
+                                                load limits
+``aachen_ldc_typical.lib``      TT, 0.70 V,     the same
+                                25 C
+``aachen_ldc_fast.lib``         FF, 0.77 V,     the same
+                                0 C
+``ir/ir_VDD.png``,              workload power  static drop maps with the macros, the net's bumps
+``ir/ir_VSS.png``                               and the clock-gate region, marked as estimates
+``ir/ir_VDD_x1.25.png``,        1.25 times      the same, scaled
+``ir/ir_VSS_x1.25.png``
+``ir/ir_VDD_grid.csv``,         both            worst node of each 5 um cell, in mV at both powers
+``ir/ir_VSS_grid.csv``
+``ir/ir_report.txt``            both            worst points, worst clock buffer and clock gate,
+                                                drop in the clock-gate region
+==============================  ==============  ===================================================
+
+The pictures of run 011 at the workload's power are ``runs/pictures/ir_vdd.png``
+and ``runs/pictures/ir_vss.png``.
 
 The abstract covers every layer from M1 to M9 over the whole outline and
 leaves only the pin shapes open. The signal pins lie on M4 to M7 at the
-edges, and VDD and VSS are pins on the M9 straps of the bump mesh.
+edges, and VDD and VSS are pins on the M9 straps, where every bump of run
+011's grid lands on a strap of its own net.
 
-ASAP7 has a single set of extraction rules, so one SPEF serves every corner.
+ASAP7 has a single set of extraction rules, so the three SPEF files hold the
+same parasitics. Each corner still gets a file of its own, written in a
+session of its own, so that a multi-corner analysis reads one per corner.
 
 The SDC files are self-contained and give the port budgets as plain delays.
 Each budget counts from the mean clock arrival at the registers, so it refers
 to the clock pin of one register of its clock (``-reference_pin``). That pin
 is named as in ``aachen_ldc.v``, and the files therefore time the block from
-its netlist and SPEF, not from the abstract.
+its netlist and SPEF, not from the abstract. Both modes carry the block's
+derates, with the SRAM derate once for each corner's copy of the SRAM
+library.
 
 The timing models hold the functional mode. Each is written in a session
-that holds only its own corner's Liberty, because a session with several
-corners gives the fast model the slow clock-to-output delays. The models are
-written without the port driving cells, which ``write_timing_model`` would
-add to every arc, and they carry none of the derates of the block SDC. The
-chip's analysis must therefore apply its own margin to the block's arcs. The
-clock pins carry the insertion delay of the block's clock tree, and VDD and
-VSS are ``pg_pin`` groups.
+that holds only its own corner's Liberty and SPEF, because a session with
+several corners gives the fast model the slow clock-to-output delays. The
+models are written without the port driving cells, which
+``write_timing_model`` would add to every arc.
+
+The models carry none of the derates of the block SDC. The derates are
+applied only where the block's own timing is analysed (sign-off, the flow
+and the SDC views), and a typical model written from an SDC without them
+came out identical to the delivered one (run 011). The SRAM delays inside
+every model are therefore those of the typical SRAM view, without the 10%
+that the block adds for the missing SS and FF views, and the chip's
+analysis must apply its own margin to the block's arcs. The clock pins
+carry the insertion delay of the block's clock tree, and VDD and VSS are
+``pg_pin`` groups. The models hold no power data and no slew or load
+limits on the pins.
 
 Firmware notes
 --------------

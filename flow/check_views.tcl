@@ -58,7 +58,8 @@ proc layers {shapes} {
 source $platform/liberty_suppressions.tcl
 
 if {$step eq "abstract"} {
-  foreach name [list $top.gds $top.lef $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc \
+  foreach name [list $top.gds $top.lef $top.v ${top}_func.sdc ${top}_shift.sdc \
+                  {*}[lmap corner $corners {string cat ${top}_$corner.spef}] \
                   {*}[lmap corner $corners {string cat ${top}_$corner.lib}]] {
     set file $out/$name
     item [expr {[file isfile $file] && [file size $file] > 0}] "$file exists and is not empty"
@@ -280,7 +281,8 @@ if {$step eq "netlist"} {
   # Every driver whose net has a load must be annotated. Unused inputs and
   # the tree's dummy loads drive nothing and are not in the SPEF.
   set start [clock milliseconds]
-  report_complaints "read_spef $out/$top.spef" [complaints [list read_spef $out/$top.spef]]
+  set spef $out/${top}_slow.spef
+  report_complaints "read_spef $spef" [complaints [list read_spef $spef]]
   utl::redirectStringBegin
   report_parasitic_annotation -report_unannotated
   set report [utl::redirectStringEnd]
@@ -324,7 +326,7 @@ if {$step eq "netlist"} {
     }
   }
   item [expr {$counts == 2}] "report_parasitic_annotation read ($counts counts)"
-  item [expr {[llength $missing] == 0}] "$top.spef: [llength $missing] drivers with loads have no or partial parasitics"
+  item [expr {[llength $missing] == 0}] "$spef: [llength $missing] drivers with loads have no or partial parasitics"
   foreach name [lrange $missing 0 9] {
     puts "      $name"
   }

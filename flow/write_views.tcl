@@ -90,26 +90,31 @@ if {$step eq "layout"} {
   write_verilog -remove_cells $physical_only $out/$top.v
   puts "views: netlist without $removed physical-only instances of [llength [$block getInsts]]"
   elapsed write_verilog $start
+}
 
+if {$step eq "spef"} {
   # PARASITICS
-  # VIEWS_ESTIMATE serves the test on an unrouted database only. The
-  # hand-off SPEF is always extracted.
+  # Every corner is extracted in a session of its own and written under its
+  # own name. The kit's rules hold a single model (index 0), so the three
+  # files agree apart from their header.
   set start [clock milliseconds]
-  file delete $out/$top.spef
+  set corner $::env(VIEWS_CORNER)
+  set spef $out/${top}_$corner.spef
+  file delete $spef
   if {$::env(VIEWS_ESTIMATE) eq "1"} {
-    read_corner_libs slow
+    read_corner_libs $corner
     source $platform/setRC.tcl
-    estimate_parasitics -placement -spef_file $out/$top.spef
+    estimate_parasitics -placement -spef_file $spef
     set source "estimated from placement"
   } else {
-    define_process_corner -ext_model_index 0 X
+    define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$top.spef
+    write_spef $spef
     set source "extracted"
   }
   set nets 0
-  if {[file exists $out/$top.spef]} {
-    set file [open $out/$top.spef]
+  if {[file exists $spef]} {
+    set file [open $spef]
     while {[gets $file line] >= 0} {
       if {[string match {\*D_NET *} $line]} {
         incr nets
@@ -117,23 +122,23 @@ if {$step eq "layout"} {
     }
     close $file
   }
-  puts "views: $nets nets in $out/$top.spef, $source"
+  puts "views: $nets nets in $spef, $source at $corner"
   if {$nets == 0} {
-    lappend failures "no parasitics in $out/$top.spef"
+    lappend failures "no parasitics in $spef"
   }
-  elapsed parasitics $start
+  elapsed "parasitics at $corner" $start
 }
 
 if {$step eq "sdc"} {
   # One reference pin is chosen for every corner, so all three are read.
-  # The SPEF is read for each corner by name. Read once without -corner,
-  # it leaves the fast and typical corners timed differently from a session
-  # of their own.
+  # Each corner's SPEF is read with -corner. Read once without it, the SPEF
+  # leaves the fast and typical corners timed differently from a session of
+  # their own.
   set start [clock milliseconds]
   define_corners slow fast typical
   foreach corner {slow fast typical} {
     read_corner_libs $corner -corner $corner
-    read_spef -corner $corner $out/$top.spef
+    read_spef -corner $corner $out/${top}_$corner.spef
   }
   elapsed "libraries and parasitics" $start
 
@@ -149,7 +154,7 @@ if {$step eq "model"} {
   set start [clock milliseconds]
   set corner $::env(VIEWS_CORNER)
   read_corner_libs $corner
-  read_spef $out/$top.spef
+  read_spef $out/${top}_$corner.spef
   elapsed "libraries and parasitics" $start
 
   # The model is written without set_driving_cell, because

@@ -18,6 +18,10 @@ step bumps bash -c "openroad -no_splash -python -exit scripts/bump_sources.py --
 step signoff signoff run signoff/aachen_ldc.toml --out $out "$@"
 grep -h '^SIGNOFF' $logs/signoff.log
 
+# IR MAPS
+# The hand-off's drop maps, from the sign-off IR tables just written.
+step ir_maps make --no-print-directory ir-maps
+
 # OWN CHECKS
 step floorplan env LDC_ODB=$results/6_final.odb LDC_FLOORPLAN=build/flow/floorplan.json \
   openroad -no_splash -python -exit scripts/check_floorplan.py
