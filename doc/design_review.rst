@@ -221,3 +221,101 @@ held for the plan, and each was fixed in the design.
        same registered reset gates the port handshakes.
      - ``resets``, the four-state reset simulation, the sign-off crossing
        check
+
+Reading of run 011 as a hand-off
+--------------------------------
+
+Run 011, the first clean ``make signoff``, was read as a receiving team
+would read a hand-off. Each finding below is a fault in the design, the
+flow or the bench, with its fix or the reason there is none, and the run
+or test that covers it. Run 013 is the next full run after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``TAG_ENTRIES`` stayed at 64 with the size 3.5 times the estimate,
+       and the tag unit's slot index only worked at 64, so the parameter
+       was never tried.
+     - medium
+     - The slot index is ``$clog2(TAG_ENTRIES)`` bits, and every table
+       follows the count. Measured at 64, 56, 48 and 32 entries. Below 64
+       the sheared ``fisheye`` frame misses 1.6 pixels per cycle, so the
+       count stays at 64 (specification, section "Die size").
+     - the entry-count trial (run 012), ``fisheye``
+   * - F2
+     - The clock tree was balanced on placement estimates that read each
+       sink 34 to 117 ps later than extraction, by a different amount for
+       each gated tree, so balance could not reach 80 ps of skew.
+     - high
+     - Clock wires are estimated at the resistance and capacitance that
+       extraction gave the routed trunk, which follows every sink's
+       extracted latency with a standard deviation of 9.7 ps. Leaves are
+       padded to a 30 ps window, and a tree whose tail ends after every
+       other tree loses chain buffers.
+     - skew, port skew and hold buffers of run 013, and the table of
+       estimate against extraction in its record
+   * - F3
+     - No working ECO on the routed database. In a new session the router
+       routed every net again.
+     - high
+     - The ECO runs in the route stage's own session after detailed
+       routing: extraction, slew, setup and hold repair on the extracted
+       parasitics, legalization of changed cells only, and an incremental
+       route.
+     - the ECO's figures before and after in run 013
+   * - F4
+     - Repair margins stood in for correlation. Global route closed setup
+       at +20.2 ps and extraction read -20.1 ps.
+     - high
+     - The clock estimate is calibrated against extraction (F2). A per-layer
+       fit of signal wires was tried at global route and did not bring
+       the estimate closer to extraction, because the clock error
+       dominates there, so it was left out. The ECO repairs on extracted
+       parasitics.
+     - the correlation tables and the ECO figures in run 013's record
+   * - F5
+     - A frame-static register was timed as a one-cycle path across the
+       die (``u_raster/params[9]`` to a filter's ``scale``).
+     - medium
+     - Each filter keeps its own copy of the strengths, loaded every cycle,
+       so the multiply starts at a local register. A bench assertion
+       checks that the copy equals the frame's strengths whenever a pixel
+       is taken.
+     - setup report of run 013, the assertion in every bench run
+   * - F6
+     - Clock cells sat at the die's worst drop (2.113% at a cache-tree
+       buffer), over the 1.6% target.
+     - medium
+     - More than half of the drop at the worst clock cells was in the M9
+       and M8 mesh next to the feed, because each pad covered one strap of
+       its net. The mesh straps now come at a sixth of the bump pitch,
+       centred on the bumps, so every pad covers two. M1 to M7 are
+       unchanged, so the crossbar keeps its tracks.
+     - a layer-by-layer analysis of run 011's virus power with the new grid
+       (worst clock cell 1.331% on VDD, 1.124% on VSS), then the virus
+       run's IR tables and the own clock-cell check of run 013
+   * - F7
+     - The final netlist was not proved equal to the RTL: 31 tag-store
+       registers.
+     - high
+     - ``tag_x`` and ``tag_y`` are packed, so synthesis infers no memory and
+       keeps each entry's name. The walkers' unread ``line_y`` bits are
+       gone.
+     - ``rtl`` on the synthesized netlist (run 012), then sign-off ``rtl``
+       and ``equiv`` of run 013
+   * - F8
+     - Surviving mutants had no better test and no document named them.
+     - medium
+     - The bench counts parity errors exactly, scatters lanes across tile
+       columns and rows in ``conflicts``, and adds a sheared frame with its
+       own rate to ``fisheye``. The one survivor left (a partial-product
+       bit of the interpolator that is always zero) is shown equivalent in
+       the bench description.
+     - ``signoff run --only coverage,mutants`` on the closure RTL

@@ -199,6 +199,17 @@ SRAM wrapper        ``ldc_sram_256x128`` registers the macro output: read data a
                     ``ldc_bist``.
 ==================  ================================================================
 
+A write to a frame parameter, such as a strength register, takes effect with
+the next ``FRAME_CMD`` write, which copies every frame parameter into the
+command. ``ldc_raster`` latches the parameters when it takes the command,
+which is never before the previous frame's last beat has been accepted on the
+stream, and holds them until the frame ends. Every pixel of a frame is
+therefore processed with that frame's parameters. The filters keep a
+registered copy of the strengths, which follows the latched set one cycle
+later. The first pair of a frame reaches the filters only after the
+five-cycle wake-up, the start-up wait and the lane pipeline, so it always
+meets the new copy.
+
 Stripes
 -------
 
@@ -335,8 +346,10 @@ every error is counted until ``PARITY_COUNT`` saturates.
 Tags and replay
 ---------------
 
-``ldc_tag`` holds ``TAG_ENTRIES`` fully associative entries, 64 as planned
-and 32 to 64 allowed. An entry holds:
+``ldc_tag`` holds ``TAG_ENTRIES`` fully associative entries, 32 to 64
+allowed and 64 in this design (section "Die size"). The slot index is
+``$clog2(TAG_ENTRIES)`` bits wide inside the tag unit and 6 bits at its
+ports. An entry holds:
 
 - the tile coordinates (``TILE_X_BITS`` and ``TILE_Y_BITS``),
 - valid, and pending while its fill is not complete,
@@ -747,10 +760,9 @@ The rule is that live tiles stay within ``TAG_ENTRIES`` minus 8, which keeps
 still hold. At 64 entries that is 56, against at most 40 live tiles. At 32
 entries it is 24, too few for a 128-pixel stripe, and the rated width would
 fall to 64 pixels ((4 + 2) x 4 = 24). The prefetches of a wider stripe would
-evict each other before use. ``TAG_ENTRIES`` is set from the first synthesis
-toward 50,000 cells and from the fisheye run together, and if the cell count
-cannot hold what 1.6 pixels per cycle needs at 128 pixels, the planned size is
-corrected instead.
+evict each other before use. ``TAG_ENTRIES`` is the smallest count whose
+``fisheye`` run holds 1.6 pixels per cycle at the rated stripe (section "Die
+size").
 
 Fill bandwidth
 ~~~~~~~~~~~~~~
@@ -838,9 +850,27 @@ address (2 lanes)          1,752     219
 The plan's estimate of about 50,000 cells did not hold. The exact
 interpolation multipliers (ten a lane, 16 by up to 17 bits) and the filters
 take 63,000 cells, and the tag store's five compare ports over 64 entries
-18,500. ``TAG_ENTRIES`` stays at 64: the sustained rate on the fisheye corner
-stripe is 1.82 pixels per cycle with 64 entries, and the slot index of the
-tag unit is built for 64, so a 32-entry figure was not measured.
+18,500. ``TAG_ENTRIES`` was then measured at 64, 48 and 32 entries, each with
+a synthesis by the flow and the whole bench on the same RTL. Tag-store cells
+are the tag unit's row of the synthesis cell report. The sheared frame of
+``fisheye`` (pitch 8, 64-pixel stripes, a slope of 0.25) came into the bench
+after the first two columns were measured.
+
+=======  ==========  ==========  ==========  ==========  ==========
+Entries  Cells       Tag store   Fisheye     Sheared     ``virus``
+                                 (px/cycle)  (px/cycle)  (cycles)
+=======  ==========  ==========  ==========  ==========  ==========
+64       173,306     18,454      1.8237      1.8889      13,178
+56       not run     not run     1.8237      1.3003      16,663
+48       170,554     15,530      1.8237      1.4859      18,328
+32       167,088     12,560      1.4423      not run     30,915
+=======  ==========  ==========  ==========  ==========  ==========
+
+At 56 and 48 entries the sheared frame falls to 1.30 and 1.49 pixels per
+cycle, below the rated 1.6, and at 32 entries the lens frame does too and the ``hazards`` run
+fails (a burst is never issued for one tile row). ``TAG_ENTRIES`` therefore
+stays at 64. Forty-eight entries would have saved 2,924 cells. The runs are
+kept in the run record of the entry-count trial.
 
 Tile cache protocol models
 --------------------------

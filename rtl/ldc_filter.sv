@@ -69,7 +69,8 @@ module ldc_filter import ldc_pkg::*; #(
     logic [9:0]  p01;
     logic [9:0]  p11;
     logic [9:0]  gain;
-    logic [9:0]  strength;
+    logic [9:0]  frame_strength;
+    logic [9:0]  strength;        // local copy of the frame's strength
     logic [3:0]  row_fy;
     logic [13:0] top;
     logic [13:0] bottom;
@@ -90,13 +91,13 @@ module ldc_filter import ldc_pkg::*; #(
 
     if (channel == 0) begin : g_red
       assign gain = in_lane.gain_r;
-      assign strength = strength_r;
+      assign frame_strength = strength_r;
     end else if (channel == 1) begin : g_green
       assign gain = in_lane.gain_g;
-      assign strength = strength_g;
+      assign frame_strength = strength_g;
     end else begin : g_blue
       assign gain = in_lane.gain_b;
-      assign strength = strength_b;
+      assign frame_strength = strength_b;
     end
 
     // Each channel keeps its own copy of the vertical fraction, which drives
@@ -104,6 +105,22 @@ module ldc_filter import ldc_pkg::*; #(
     (* keep *) always_ff @(posedge clk) begin
       row_fy <= in_lane.fy;
     end
+
+    // The strength comes from the frame parameters at the raster, across the
+    // die, so it is registered here and the gain product starts at this copy.
+    // The copy loads on every edge without an enable, because the parameters
+    // change only at frame start, while the filter is empty, and the frame's
+    // first pixel arrives many cycles later. The keep attribute stops
+    // synthesis from merging the copies of the two filters.
+    (* keep *) always_ff @(posedge clk) begin
+      strength <= frame_strength;
+    end
+
+`ifndef SYNTHESIS
+    // copy settled while the filter takes or holds a pixel
+    assert property (@(posedge clk) disable iff (rst) (in_valid || valid != '0) |-> strength == frame_strength)
+      else $error("strength copy differs from the frame parameters while the filter holds a pixel");
+`endif
 
     // horizontal, gain times strength
     always_ff @(posedge clk) begin

@@ -42,7 +42,7 @@ module ldc_tag
 );
 
   localparam int ENTRIES    = TAG_ENTRIES;
-  localparam int SLOT_BITS  = 6;
+  localparam int SLOT_BITS  = $clog2(ENTRIES);
   localparam int DEPTH      = 6;    // replay queue, one pair for each hit-path stage
   localparam int PTR_BITS   = 3;
   localparam int WAIT_LIMIT = 15;
@@ -58,8 +58,11 @@ module ldc_tag
   endfunction
 
   // TAG ENTRIES
-  tile_x_t            tag_x [ENTRIES];
-  tile_y_t            tag_y [ENTRIES];
+  // The coordinates are packed, so that synthesis keeps one named register
+  // per entry. As unpacked arrays they were inferred as memories and merged
+  // into two rows of 32 entries, whose register names did not match the RTL.
+  tile_x_t [ENTRIES-1:0] tag_x;
+  tile_y_t [ENTRIES-1:0] tag_y;
   logic [ENTRIES-1:0] tag_valid;        // tile data in the banks
   logic [ENTRIES-1:0] tag_pending;      // allocated, fill not complete
   logic [ENTRIES-1:0] tag_prefetched;   // allocated by a probe, not yet used by a pair
@@ -421,7 +424,7 @@ module ldc_tag
     for (int lane = 0; lane < 2; lane++) begin
       for (int corner = 0; corner < 4; corner++) begin
         corner_bank[lane][corner]  = {s1_low_y[lane][corner/2][1], s1_low_x[lane][corner%2][2:1]};
-        corner_index[lane][corner] = {s1_slot[s1_lookup[lane][corner]], s1_low_x[lane][corner%2][3], s1_low_y[lane][corner/2][2]};
+        corner_index[lane][corner] = {6'(s1_slot[s1_lookup[lane][corner]]), s1_low_x[lane][corner%2][3], s1_low_y[lane][corner/2][2]};
         pass_select[lane][corner]  = {corner_bank[lane][corner], s1_low_y[lane][corner/2][0], s1_low_x[lane][corner%2][0]};
       end
     end
@@ -605,6 +608,7 @@ module ldc_tag
   // might allocate the same tile twice. It is replayed at once instead. A probe
   // in stage 1 checks the previous allocation directly, since it can wait there.
   logic                 last_alloc_valid;
+  logic [SLOT_BITS-1:0] alloc_index;
   logic [SLOT_BITS-1:0] last_alloc_slot;
   tile_x_t              last_alloc_x;
   tile_y_t              last_alloc_y;
@@ -622,7 +626,8 @@ module ldc_tag
 
   assign demand_push   = demand_alloc;
   assign prefetch_push = prefetch_alloc;
-  assign alloc_slot    = demand_alloc ? victim_demand_slot : victim_prefetch_slot;
+  assign alloc_index   = demand_alloc ? victim_demand_slot : victim_prefetch_slot;
+  assign alloc_slot    = 6'(alloc_index);
   assign alloc_tile_x  = demand_alloc ? miss_tile_x : p1_tile_x;
   assign alloc_tile_y  = demand_alloc ? miss_tile_y : p1_tile_y;
 
@@ -635,7 +640,7 @@ module ldc_tag
   end
 
   always_ff @(posedge clk) begin
-    last_alloc_slot <= alloc_slot;
+    last_alloc_slot <= alloc_index;
     last_alloc_x    <= alloc_tile_x;
     last_alloc_y    <= alloc_tile_y;
   end
@@ -713,7 +718,7 @@ module ldc_tag
   logic [ENTRIES-1:0] demand_use;
   logic [ENTRIES-1:0] probe_use;
 
-  assign alloc_entry = (demand_alloc | prefetch_alloc) ? (ENTRIES'(1) << alloc_slot) : '0;
+  assign alloc_entry = (demand_alloc | prefetch_alloc) ? (ENTRIES'(1) << alloc_index) : '0;
   assign done_entry  = tile_done ? (ENTRIES'(1) << tile_done_slot) : '0;
   assign demand_use  = s1_valid ? s1_refs : '0;
   assign probe_use   = probe_advance ? probe_match : '0;

@@ -121,7 +121,7 @@ module ldc_walker import ldc_pkg::*; #(
   logic [11:0] lines_y;
   logic [11:0] line_x_first;
   logic [11:0] line_x_last;
-  logic [11:0] line_y;
+  logic [7:0]  line_y;            // within the largest pitch, higher bits are never read
   logic [8:0]  line_row;
   logic [9:0]  row_words;
   logic [8:0]  row_top;
@@ -208,14 +208,14 @@ module ldc_walker import ldc_pkg::*; #(
       FETCH_LINE: begin
         line_x_first <= lines_stripe_x + 12'(FIRST_OFFSET);
         line_x_last <= lines_stripe_end - 12'(LAST_OFFSET);
-        line_y <= lines_y;
+        line_y <= lines_y[7:0];
         line_row <= 9'(lines_y >> pitch_y_log2);
       end
       FETCH_TERMS: begin
         shifted_first <= x_shift(line_x_first, pitch_x_log2);
         shifted_last <= x_shift(line_x_last, pitch_x_log2);
-        line_p_term <= row_p_term(line_y, pitch_y_log2);
-        line_odd <= row_odd(line_y, pitch_y_log2);
+        line_p_term <= row_p_term(12'(line_y), pitch_y_log2);
+        line_odd <= row_odd(12'(line_y), pitch_y_log2);
         row_top <= 9'(line_row * row_words);
       end
       FETCH_POSITION: begin

@@ -801,13 +801,35 @@ module ldc_tb;
       fail($sformatf("hits: %0.4f pixels per cycle over the last frame, below 2.0", rate));
   endtask
 
+  // Both frames read about one source pixel per output pixel in stripes of
+  // up to 128 pixels, so both must reach the rated rate. The displacement of
+  // the second one changes from one mesh word to the next, so its rate also
+  // depends on the lookahead reading the right words.
   task automatic test_fisheye();
-    real rate;
-    test_frames("fisheye");
-    rate = frame_pixels_per_cycle();
-    $display("FIGURE sustained_pixels_per_cycle %0.4f", rate);
-    if (rate < 1.6)
-      fail($sformatf("fisheye: %0.4f pixels per cycle over the frame, below the rated 1.6", rate));
+    real    rate;
+    int     position;
+    int     frames;
+    int     frames_done;
+    string  figures [2];
+    figures = '{"sustained_pixels_per_cycle", "sheared_pixels_per_cycle"};
+    power_up();
+    load_case("fisheye");
+    if (frame_start.size() != 2)
+      fail("the fisheye case must hold two frames");
+    reg_write(IRQ_ENABLE, IRQ_FRAME | IRQ_ERROR | IRQ_BIST);
+    u_memory.clear_counts();
+    u_stream.clear_counts();
+    position = 0;
+    frames = 0;
+    frames_done = 0;
+    for (int frame = 0; frame < 2; frame++) begin
+      run_next_block(position, frames, frames_done, figures[frame]);
+      rate = frame_pixels_per_cycle();
+      $display("FIGURE %s %0.4f", figures[frame], rate);
+      if (rate < 1.6)
+        fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated 1.6", frame, rate));
+    end
+    expect_quiet_end("fisheye");
   endtask
 
   task automatic test_virus();
@@ -1479,7 +1501,6 @@ module ldc_tb;
     string       tile_fault;
     string       second_tile_fault;
     string       mesh_fault;
-    int          corrupt_reads;
 
     power_up();
     load_case("errors");
@@ -1544,9 +1565,39 @@ module ldc_tb;
     reg_expect(IRQ_STATUS, IRQ_FRAME | IRQ_ERROR, "IRQ_STATUS after parity errors");
     reg_expect(ERROR_STATUS, 32'h03, "ERROR_STATUS after tile and mesh parity errors");
     reg_expect(AXI_ERROR_COUNT, 32'd0, "AXI_ERROR_COUNT after parity errors");
-    // Only reads of a word stored with the inverted bit can fail parity. The
-    // count is not exact, because a read whose pair is replayed need not be
-    // counted.
+    expect_parity_count("two tile banks and a mesh bank");
+    reg_write(CONTROL, 32'h2);
+    reg_expect(PARITY_COUNT, 32'd0, "PARITY_COUNT after CLEAR_COUNTS");
+    reg_expect(FRAME_COUNT, 32'd2, "FRAME_COUNT after two frames");
+    reg_write(ERROR_STATUS, 32'h3F);
+    reg_write(IRQ_STATUS, 32'h7);
+
+    // EVERY TILE BANK
+    // All eight tile banks store the bit inverted, so every tile read fails
+    // and up to eight errors arrive in one cycle.
+    ldc_tb_pkg::clear_macro_counts();
+    for (int bank = 0; bank < 8; bank++)
+      arm($sformatf("tile_bank%0d", bank), fault_bit);
+    u_stream.restart(0);
+    position = 0;
+    frames = 0;
+    run_block(position, marker, frames);
+    wait_beats(frame_end(1), beat_timeout(frame_end(1)), "frame with every tile bank faulty");
+    wait_irq_status(IRQ_FRAME, 200, "frame done with every tile bank faulty");
+    ldc_tb_pkg::clear_faults();
+    reg_expect(ERROR_STATUS, 32'h01, "ERROR_STATUS with every tile bank faulty");
+    expect_parity_count("every tile bank");
+    reg_write(CONTROL, 32'h2);
+    reg_write(ERROR_STATUS, 32'h3F);
+    reg_write(IRQ_STATUS, 32'h7);
+    expect_quiet_end("errors");
+  endtask
+
+  // Every functional read of a word stored with the inverted bit fails its
+  // parity check and counts once, in either store.
+  task automatic expect_parity_count(input string what);
+    int          corrupt_reads;
+    logic [31:0] value;
     corrupt_reads = 0;
     foreach (ldc_tb_pkg::macro_names[i])
       if (i < 32 && ldc_tb_pkg::corrupt_reads[i] != 0) begin
@@ -1554,15 +1605,9 @@ module ldc_tb;
         corrupt_reads += ldc_tb_pkg::corrupt_reads[i];
       end
     reg_read(PARITY_COUNT, value);
-    $display("parity errors counted: %0d, reads of faulty words: %0d", value[15:0], corrupt_reads);
-    if (value[15:0] == 0 || value[15:0] > corrupt_reads)
-      fail($sformatf("PARITY_COUNT is %0d after %0d reads of faulty words", value[15:0], corrupt_reads));
-    reg_write(CONTROL, 32'h2);
-    reg_expect(PARITY_COUNT, 32'd0, "PARITY_COUNT after CLEAR_COUNTS");
-    reg_expect(FRAME_COUNT, 32'd2, "FRAME_COUNT after two frames");
-    reg_write(ERROR_STATUS, 32'h3F);
-    reg_write(IRQ_STATUS, 32'h7);
-    expect_quiet_end("errors");
+    $display("%s: parity errors counted %0d, reads of faulty words %0d", what, value[15:0], corrupt_reads);
+    if (corrupt_reads == 0 || value !== 32'(corrupt_reads))
+      fail($sformatf("%s: PARITY_COUNT is %0d after %0d reads of faulty words", what, value, corrupt_reads));
   endtask
 
   // BIST

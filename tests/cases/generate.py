@@ -44,6 +44,7 @@ class Case:
     mesh_file: bool = False
     invert_parity: bool = False      # write wrong parity bits, the block recomputes them
     needs_conflicts: bool = False
+    needs_windows: bool = False      # pairs one and two tiles apart both ways, in x and in y
 
 
 # MESH CONSTRUCTION
@@ -194,7 +195,20 @@ def case_fisheye():
                              width=FISHEYE_WIDTH, height=FISHEYE_HEIGHT, seed=0x0000F15E)
     params = ldc.FrameParams(source, 128, 96, 128, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
                              FISHEYE_COLUMNS, 0, **fisheye_strengths())
-    return Case("fisheye", [[Frame(params, fisheye_mesh())]], mesh_file=True)
+
+    # Source scale near one at pitch 8 with a displacement that grows along
+    # and across the lines, so that every mesh word of a line holds other
+    # values and a probe built from the wrong word misses the lanes' tiles.
+    def shear(x, y):
+        return x + 96.0 + 0.5 * y, y + 24.0 + 0.25 * x
+
+    sheared_source = ldc.SourceFrame(base=0x04_8000_0000, stride=1024, width=256, height=128,
+                                     seed=0x0000F15F)
+    sheared_mesh = build_mesh(19, 9, 3, 3, shear,
+                              vignetting(64.0, 32.0, 80.0, ((0.15, 0.0), (0.10, 0.0), (0.20, 0.0))))
+    sheared = ldc.FrameParams(sheared_source, 128, 64, 64, 3, 3, 19, 1)
+    return Case("fisheye", [[Frame(params, fisheye_mesh())], [Frame(sheared, sheared_mesh)]],
+                mesh_file=True)
 
 
 def case_virus():
@@ -229,7 +243,35 @@ def case_conflicts():
                              seed=0x0000C0F1)
     mesh = build_mesh(6, 3, 4, 4, mapping)
     params = ldc.FrameParams(source, 64, 32, 64, 4, 4, 6, 1)
-    return Case("conflicts", [[Frame(params, mesh)]], needs_conflicts=True)
+
+    # Vertices scattered by up to 450 source pixels in x and 10 in y at
+    # pitch 8, so the two pixels of a pair land up to about 110 pixels apart.
+    # The lanes then lie one, two or more tile columns apart in both
+    # directions, within one tile row or two, at either parity of the tile
+    # column.
+    def scatter(x, y):
+        return (512.0 + 900.0 * (noise(x + 64, y + 64, 0x5CA9) - 0.5),
+                32.0 + 0.5 * y + 20.0 * (noise(x + 64, y + 64, 0x5CAA) - 0.5))
+
+    scattered_source = ldc.SourceFrame(base=0x06_4000_0000, stride=4096, width=1024, height=64,
+                                       seed=0x0000C0F2)
+    scattered_mesh = build_mesh(7, 4, 3, 3, scatter, random_gains(0x0000C0F3, 0.5, 1.5))
+    scattered = ldc.FrameParams(scattered_source, 32, 24, 16, 3, 3, 7, 0,
+                                strength_r=0x0F3, strength_g=0x10D, strength_b=0x100)
+
+    # The same turned on its side: up to 125 pixels in y and 5 in x, so the
+    # lanes lie one, two or more tile rows apart within one tile column or two.
+    def scatter_down(x, y):
+        return (32.0 + 0.5 * x + 10.0 * (noise(x + 64, y + 64, 0x5CB3) - 0.5),
+                128.0 + 250.0 * (noise(x + 64, y + 64, 0x5CB4) - 0.5))
+
+    tall_source = ldc.SourceFrame(base=0x06_8000_0000, stride=256, width=64, height=256,
+                                  seed=0x0000C0F4)
+    tall_mesh = build_mesh(7, 4, 3, 3, scatter_down, random_gains(0x0000C0F5, 0.5, 1.5))
+    tall = ldc.FrameParams(tall_source, 32, 24, 16, 3, 3, 7, 1)
+    return Case("conflicts", [[Frame(params, mesh)], [Frame(scattered, scattered_mesh)],
+                              [Frame(tall, tall_mesh)]],
+                needs_conflicts=True, needs_windows=True)
 
 
 def case_stall():
@@ -408,6 +450,24 @@ def used_tiles(result):
             int(result.y0.min()) >> 3, int(bottom.max()) >> 3)
 
 
+def window_offsets(result, rows=False):
+    """Pairs by tile column offset of lane 1 from lane 0, -2 to 2, where the
+    lanes' tile rows fit one 2 x 2 window and neither lane spans two tile
+    columns. With rows set, the same with rows and columns swapped."""
+    first_x = result.x0 >> 4
+    last_x = (result.x0 + result.x_step) >> 4
+    first_y = result.y0 >> 3
+    last_y = (result.y0 + result.y_step) >> 3
+    if rows:
+        first_x, last_x, first_y, last_y = first_y, last_y, first_x, last_x
+    top = np.minimum(first_y[:, 0::2], first_y[:, 1::2])
+    bottom = np.maximum(last_y[:, 0::2], last_y[:, 1::2])
+    narrow = (first_x == last_x)
+    plain = (bottom - top <= 1) & narrow[:, 0::2] & narrow[:, 1::2]
+    offset = first_x[:, 1::2] - first_x[:, 0::2]
+    return {step: int(np.count_nonzero(plain & (offset == step))) for step in (-2, -1, 1, 2)}
+
+
 def generate(case):
     writes = []
     memory = []
@@ -433,16 +493,27 @@ def generate(case):
             conflicts = int(np.count_nonzero(ldc.pair_conflicts(result)))
             if case.needs_conflicts and conflicts == 0:
                 raise SystemExit("%s: no lane pair needs one bank at two indices" % case.name)
+            windows = window_offsets(result)
+            window_rows = window_offsets(result, rows=True)
+            if case.needs_windows and frame is case.blocks[-2][-1] and min(windows.values()) == 0:
+                raise SystemExit("%s: lane 1 is not one and two tile columns from lane 0 both ways: %s"
+                                 % (case.name, windows))
+            if case.needs_windows and frame is case.blocks[-1][-1] and min(window_rows.values()) == 0:
+                raise SystemExit("%s: lane 1 is not one and two tile rows from lane 0 both ways: %s"
+                                 % (case.name, window_rows))
             saturated = int(np.count_nonzero(result.channels == 1023))
             tiles = used_tiles(result)
             summary.append("  frame %dx%d stripe %d pitch %dx%d half %d: %d beats, weights ok "
                            "on %d pixels, %d clamped, %d saturated channels, %d conflict pairs, "
-                           "tiles x %d to %d, y %d to %d"
+                           "tiles x %d to %d, y %d to %d, lane 1 tile columns off by -2 -1 1 2: %s, "
+                           "rows: %s"
                            % (frame.params.out_width, frame.params.out_height,
                               frame.params.stripe_width, 1 << frame.params.pitch_x_log2,
                               1 << frame.params.pitch_y_log2, frame.params.mesh_half,
                               len(beats), checked, np.count_nonzero(result.clamped),
-                              saturated, conflicts, *tiles))
+                              saturated, conflicts, *tiles,
+                              " ".join(str(windows[step]) for step in (-2, -1, 1, 2)),
+                              " ".join(str(window_rows[step]) for step in (-2, -1, 1, 2))))
         writes.append(END_BLOCK if len(block) == 1 else END_BLOCK_ALL_FRAMES)
 
     if len(memory) > 32:

@@ -125,6 +125,25 @@ Changes after the freeze:
   passed 16 of 16 on the change (`signoff run --only lock,design,bench`),
   and `signoff run --only coverage,mutants` on it gave 99.7% of lines,
   98.9% of branches and 27 of 30, 19 of 20 mutants caught, as before.
+- The tag unit's slot index is `$clog2(TAG_ENTRIES)` bits wide, so that the
+  entry count works from 32 to 64, and `tag_x` and `tag_y` are packed
+  arrays. Reasons: the size target, which asked for the entry count to be
+  tried, and sign-off's rtl report of run 011, where synthesis had merged
+  the unpacked tag arrays into two memory rows and 31 tag-store registers
+  had no partner. `TAG_ENTRIES` stays 64 (run 012).
+- The walkers' `line_y` keeps 8 bits. Bits 11 to 8 were stored and never
+  read, and had no partner in run 011's rtl report.
+- Each filter registers its own copy of the three strengths, so the gain
+  multiply starts at a local register. Reason: run 011's worst setup path
+  ran from `u_raster/params[9]` across the die into a filter's multiply. A
+  bench assertion checks that the copy holds the frame's strengths whenever
+  the filter takes a pixel. The specification now says that a parameter
+  write takes effect with the next frame command.
+
+On these three changes and the strengthened bench, `signoff run --only
+lock,design,bench,coverage,mutants` passed 16 of 16 bench items, 99.7% of
+lines and 98.9% of branches, and caught 29 of 30 and 20 of 20 mutants. The
+one survivor is shown equivalent in the bench description.
 
 ## Tools
 
