@@ -15,15 +15,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 # BUMP MESH
-# M9 and M8 straps come in VDD/VSS pairs at half the bump pitch, so every bump
-# column and row has a pair under its 16 um pad. Straps over the bank row are
-# 2 um wide (the layers' maximum), elsewhere 1.6 um.
+# M9 and M8 straps come in VDD/VSS pairs at a sixth of the bump pitch, 2 um
+# apart and centred on the bump columns and rows, so that every 16 um pad
+# covers two whole M9 straps of its own net. With one strap under a pad, more
+# than half of the drop at the clock cells was in the mesh around the feed.
+# Straps over the bank row are 2 um wide (the layers' maximum), elsewhere
+# 1.6 um.
 #
 # Adds one set of bump-mesh straps to the core grid. Straps whose pair centre
-# lies in [from, to) get the given width.
+# lies in [from, to) get the given width. The offset is that of the first
+# strap's centre line.
 proc add_mesh_straps {layer centre core_start core_end from to width} {
-  set pitch [expr {$::floorplan_bump_pitch / 2}]
-  set spacing 4.0
+  set pitch [expr {$::floorplan_bump_pitch / 6}]
+  set spacing 2.0
   set first [expr {$centre - $pitch * floor(($centre - $core_start) / $pitch)}]
   set count 0
   set start ""
@@ -36,7 +40,7 @@ proc add_mesh_straps {layer centre core_start core_end from to width} {
     incr count
   }
   if {$count == 0} return
-  set offset [expr {$start - $width - $spacing / 2 - $core_start}]
+  set offset [expr {$start - ($width + $spacing) / 2 - $core_start}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -number_of_straps $count -starts_with POWER
 }
