@@ -81,7 +81,10 @@ export PRE_CTS_TCL = $(LDC_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LDC_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDC_SDC = $(SDC_FILE)
-export LDC_CLOCK_LAYER = M5
+# Clock wires as extraction reads the routed trunk (run 011: M4 and M5
+# with double spacing), in kohm/um and fF/um.
+export LDC_CLOCK_WIRE_R = 0.0178
+export LDC_CLOCK_WIRE_C = 0.117
 # Setup and hold are repaired with margins, because the repairs see
 # estimated parasitics and extraction reads slower: in run 010 setup closed
 # at global route with +0.2 ps and read -13.0 ps extracted at SS, and hold,
@@ -96,6 +99,16 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW_DIR)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# DETAILED ROUTE ECO
+# Repairs on the extracted routed design, in the route stage's session
+# (eco_route.tcl). The margins are small, because the repairs now see the
+# same parasitics as sign-off.
+export POST_DETAIL_ROUTE_TCL = $(LDC_FLOW_DIR)/eco_route.tcl
+export LDC_ECO_SDC = $(LDC_FLOW_DIR)/constraints/flow.sdc
+export LDC_ECO_SLEW_MARGIN = 5
+export LDC_ECO_SETUP_MARGIN = 5
+export LDC_ECO_HOLD_MARGIN = 5
 
 # FINISHING
 # The flow's own drop analysis stops on M8 and M9, which have no

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::balance_corner slow
 set root_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 # Latency of every register and macro clock pin at the balance corner, in
 # ps, keyed by instance and pin name. Both clocks go into one table.
@@ -144,6 +144,7 @@ dict for {root value} $edges {
   puts [format "cts: tree at %s, %d sinks, late edge %.1f ps" $root [llength [dict get $tree_sinks $root]] $value]
 }
 set chain 0
+set root_steps [dict create]
 set first [dict create]
 foreach root $roots {
   set name [iterm_name $root]
@@ -165,6 +166,7 @@ if {[dict size $first] > 0} {
       buffer_ahead $root $root_master balance_root_$chain
       incr chain
     }
+    dict set root_steps $name $step
     puts [format "cts: %s gains %.1f ps a buffer, %d more" $name $step $count]
   }
 }
@@ -300,11 +302,12 @@ puts "cts: $moved far leaf buffers moved"
 # them. A buffer adds 20 to 30 ps before registers and more before a
 # macro's clock pin, so each pass counts 30 ps (50 ps before a macro) a
 # buffer and stays short of the window. Padding a leaf also unloads its
-# parent, which makes the siblings earlier. Up to four passes follow each
-# other until no leaf is early.
-set window 40.0
-set leaves 0
-for {set pass 0} {$pass < 4} {incr pass} {
+# parent, which makes the siblings earlier. The window is 30 ps, because
+# extraction follows the estimate with a standard deviation of about 10 ps
+# and the skew limit is 80 ps.
+set window 30.0
+set ::leaf_buffers 0
+proc pad_early_leaves {target window} {
   set latencies [sink_latencies]
   set padded 0
   foreach item [leaf_nets] {
@@ -329,10 +332,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set y [expr {$sum_y / [llength $sinks]}]
     set source $net
     for {set index 0} {$index < $count} {incr index} {
-      set next [add_clock_net balance_leaf_${leaves}_net]
-      add_buffer balance_leaf_$leaves $leaf_master $x $y $source $next
+      set next [add_clock_net balance_leaf_${::leaf_buffers}_net]
+      add_buffer balance_leaf_$::leaf_buffers $::leaf_master $x $y $source $next
       set source $next
-      incr leaves
+      incr ::leaf_buffers
     }
     foreach iterm $sinks {
       $iterm disconnect
@@ -340,8 +343,89 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     incr padded
   }
-  puts "cts: $padded leaf nets padded in pass [expr {$pass + 1}], $leaves leaf buffers in all"
-  if {$padded == 0} break
+  return $padded
+}
+
+# Up to four passes follow each other until no leaf is early.
+proc pad_passes {target window} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set padded [pad_early_leaves $target $window]
+    puts "cts: $padded leaf nets padded in pass [expr {$pass + 1}], $::leaf_buffers leaf buffers in all"
+    if {$padded == 0} break
+  }
+}
+pad_passes $target $window
+
+# LATE TREES
+# The trees are aligned at their 98% edges, so a tree with a long tail can
+# still end after every other one. On run 011's placement the register
+# tree's last sinks (raster parameters, reset copies) came 25 to 35 ps
+# after every other tree's. Such a tree loses chain buffers until its 99.5%
+# point meets the others', and its early leaves are padded again to the
+# same target. A target taken again from the new edges padded 1,365 leaf
+# nets in a trial and moved the median 23 ps later.
+proc tree_point {latencies pins fraction} {
+  set values {}
+  foreach pin $pins {
+    if {[dict exists $latencies $pin]} {
+      lappend values [dict get $latencies $pin]
+    }
+  }
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# Balance buffers ahead of a root, nearest the root first.
+proc root_chain {root} {
+  set chain {}
+  set net [$root getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match balance_root_* [$inst getName]]} break
+    lappend chain $inst
+    set net [[signal_pin $inst Input] getNet]
+  }
+  return $chain
+}
+
+proc remove_buffer {inst} {
+  set input [[signal_pin $inst Input] getNet]
+  set output [[signal_pin $inst Output] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+set latencies [sink_latencies]
+set tails [dict create]
+dict for {root pins} $tree_sinks {
+  dict set tails $root [tree_point $latencies $pins 0.995]
+}
+set trimmed 0
+foreach root $roots {
+  set name [iterm_name $root]
+  set others {}
+  dict for {other tail} $tails {
+    if {$other ne $name} {
+      lappend others $tail
+    }
+  }
+  set excess [expr {[dict get $tails $name] - [tcl::mathfunc::max {*}$others]}]
+  set step [expr {[dict exists $root_steps $name] ? [dict get $root_steps $name] : 21.0}]
+  set count [expr {int($excess / $step + 0.5)}]
+  set chain [root_chain $root]
+  for {set index 0} {$index < $count && $index < [llength $chain]} {incr index} {
+    remove_buffer [lindex $chain $index]
+    incr trimmed
+  }
+  puts [format "cts: tree at %s, 99.5%% point %.1f ps, %.1f ps past the others, %d chain buffers out" \
+    $name [dict get $tails $name] $excess [expr {min(max($count, 0), [llength $chain])}]]
+}
+if {$trimmed > 0} {
+  pad_passes $target $window
 }
 
 set latencies [sink_latencies]

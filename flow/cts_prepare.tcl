@@ -1,7 +1,11 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The trunk is routed on
-# M5, which has 19.
-set_wire_rc -clock -layer $::env(LDC_CLOCK_LAYER)
+# The platform estimates clock wires at 51 ohm/um and 0.145 fF/um, and M5's
+# values read run 011's tree 92 ps later than extraction, by 60 to 137 ps
+# from one gated tree to the next. Extraction gave the routed trunk 17.8
+# ohm/um and 0.117 fF/um (M4 and M5 with double spacing). With these the
+# placement estimate followed every sink's extracted latency with a
+# standard deviation of 9.7 ps, 6.9 ps early on average.
+set_wire_rc -clock -resistance $::env(LDC_CLOCK_WIRE_R) -capacitance $::env(LDC_CLOCK_WIRE_C)
 
 # MACRO CLOCK PINS
 # The tree builder would give the twelve macros a tree of their own, which

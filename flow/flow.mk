@@ -15,7 +15,6 @@ GROUTE_ODB := $(FLOW_BUILD)/groute.odb
 CTS_ODB := $(FLOW_BUILD)/cts.odb
 GRT_ODB := $(FLOW_BUILD)/grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/route.odb
-ECO_ODB := $(FLOW_BUILD)/eco.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
@@ -102,12 +101,8 @@ $(FLOW_STAMPS)/grt.sha: flow-force $(CTS_ODB)
 		--files $(CTS_ODB) $(FLOW_RESULTS)/4_cts.sdc flow/route_prepare.tcl
 
 $(FLOW_STAMPS)/route.sha: flow-force $(GRT_ODB)
-	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" \
-		--files $(GRT_ODB)
-
-$(FLOW_STAMPS)/eco.sha: flow-force $(ROUTE_ODB)
-	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" \
-		--files $(ROUTE_ODB) $(SDC_SOURCES) flow/eco_route.tcl
+	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" "DETAILED ROUTE ECO" \
+		--files $(GRT_ODB) $(SDC_SOURCES) flow/eco_route.tcl
 
 $(FLOW_STAMPS)/final.sha: flow-force $(ROUTE_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" FINISHING \
@@ -273,26 +268,16 @@ $(GRT_ODB): $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
+# The ECO (flow/eco_route.tcl) runs in the route stage's session. If it
+# fails, the database saved before it goes on, and the failure stays in
+# reports/eco_failed.
 $(ROUTE_ODB): $(FLOW_STAMPS)/route.sha
-	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route*
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_REPORTS)/eco_failed
 	cp $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route || { [ -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb ] \
+		&& grep -h 'eco: FAILED' $(FLOW_LOGS)/5_2_route.log | tee $(FLOW_REPORTS)/eco_failed \
+		&& cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_route.odb; }
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
-
-# ECO
-# Repairs on the extracted routed design, then an incremental route of the
-# nets that changed (flow/eco_route.tcl). Not in the chain to the final
-# database: on run 010's routed database its detailed route did not
-# converge (3.56 million violations at 70% of the first pass, 35 GB on three
-# threads, stopped; runs/011_clean_signoff.rst).
-.PHONY: eco
-eco: $(ECO_ODB)
-
-$(ECO_ODB): $(FLOW_STAMPS)/eco.sha
-	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		LDC_ODB=$(abspath $(ROUTE_ODB)) LDC_OUT=$(abspath $(FLOW_RESULTS)/5_4_eco.odb) \
-		LDC_REPORTS=$(abspath $(FLOW_REPORTS)) LDC_SDC=$(abspath flow/constraints/flow.sdc)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 
 # FINISHING
 # Filler cells (5_3), metal fill where the platform has rules (6_1), the

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LDC_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(LDC_CLOCK_LAYER)
+set_wire_rc -clock -resistance $::env(LDC_CLOCK_WIRE_R) -capacitance $::env(LDC_CLOCK_WIRE_C)
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -48,7 +48,7 @@ proc buffer_count {block} {
 set report [open $::env(LDC_REPORTS)/cts_timing.rpt w]
 puts $report "Stage cts, mode func, slow and fast corners"
 puts $report "5% OCV on cells and nets, 10% on the macros, 30 ps setup and 8 ps hold uncertainty"
-puts $report "Parasitics estimated from placement, clock wires as $::env(LDC_CLOCK_LAYER), propagated clocks\n"
+puts $report "Parasitics estimated from placement, clock wires at $::env(LDC_CLOCK_WIRE_R) kohm/um and $::env(LDC_CLOCK_WIRE_C) fF/um, propagated clocks\n"
 
 # SLACK PER CLOCK AND CORNER
 puts $report [format "%-10s %-6s %10s %12s %8s %10s %12s %8s" \

@@ -45,12 +45,11 @@ if {$::env(SKEW_SPEF) ne ""} {
   read_spef $::env(SKEW_SPEF)
   set parasitics "SPEF $::env(SKEW_SPEF)"
 } else {
-  # Clock wires are estimated as M5, as the flow builds and routes them,
-  # in place of the platform's 51 ohm/um.
+  # Clock wires as the flow's clock tree stage estimates them (config.mk).
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -resistance 0.0178 -capacitance 0.117
   estimate_parasitics -placement
-  set parasitics "estimated from placement, clock wires as M5"
+  set parasitics "estimated from placement, clock wires at 17.8 ohm/um and 0.117 fF/um"
 }
 puts "corner $corner, database $::env(SKEW_ODB), parasitics $parasitics"
 
