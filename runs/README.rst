@@ -124,3 +124,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 router, 0 DRC
      - 24,290
+   * - 012_tag_entries
+     - 28bf8a0 and three variants
+     - synthesis and the whole bench at 64, 56, 48 and 32 tag entries; rtl check on the synthesized netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,343 at 64 entries (synthesis)

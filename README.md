@@ -173,10 +173,18 @@ content of its inputs changes:
     make place detail_place cts grt route final gds views
 
 The flow runs on fourteen threads, fixed, so that a rerun repeats exactly.
-`make eco` (repairs on the extracted routed database and an incremental
-route, `flow/eco_route.tcl`) is not part of the chain: in a new session the
-detailed router routes every net again over the old wires, and the trial on
-run 010 did not converge (runs/011_clean_signoff.rst).
+The route stage ends with an ECO in its own session (`flow/eco_route.tcl`):
+the routed design is extracted, slew, setup and hold are repaired on those
+parasitics with the merged constraints of both modes, only new and resized
+cells are legalized, and the router runs again on the nets that changed.
+The database before the ECO is kept as `5_2_route_pre_eco.odb`, and the
+figures before and after are in the route log (`eco before`, `eco after`).
+If the ECO stops on an error, the stage goes on with that database and
+writes the failure to `build/flow/reports/eco_failed`.
+
+The clock tree stage estimates clock wires at the resistance and
+capacitance that extraction gave run 011's routed trunk (17.8 ohm/um,
+0.117 fF/um), and balances the trees on that estimate.
 
 `make signoff` builds all of them from a clean checkout, then runs
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
