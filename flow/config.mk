@@ -105,7 +105,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # (eco_route.tcl). The margins are small, because the repairs now see the
 # same parasitics as sign-off.
 export POST_DETAIL_ROUTE_TCL = $(LDC_FLOW_DIR)/eco_route.tcl
-export LDC_ECO_SDC = $(LDC_FLOW_DIR)/constraints/flow.sdc
 export LDC_ECO_SLEW_MARGIN = 5
 export LDC_ECO_SETUP_MARGIN = 5
 export LDC_ECO_HOLD_MARGIN = 5

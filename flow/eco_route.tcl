@@ -31,11 +31,11 @@ proc ::ldc_eco {} {
   }
 
   # CONSTRAINTS
-  # The flow's constraints, both modes merged, with the tree built, so that
-  # the port budgets follow the routed tree and the shift-mode hold on the
-  # reset ports and s_axil_* is repaired too.
-  set ::clock_tree_built 1
-  read_sdc $::env(LDC_ECO_SDC)
+  # The stage's constraints are the flow's, both modes merged, as the clock
+  # tree stage wrote them with the tree built, so the shift-mode hold on the
+  # reset ports and s_axil_* is repaired too. Reading the SDC again on top
+  # of them crashed the timer (signal 11 in the arrival search, a trial on
+  # run 011's global route).
   set_propagated_clock [all_clocks]
   ::eco_extract eco_before
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

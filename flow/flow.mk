@@ -268,15 +268,16 @@ $(GRT_ODB): $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
-# The ECO (flow/eco_route.tcl) runs in the route stage's session. If it
-# fails, the database saved before it goes on, and the failure stays in
-# reports/eco_failed.
+# The ECO (flow/eco_route.tcl) runs in the route stage's session. If the
+# session fails once the ECO has begun, the database saved before the ECO
+# goes on, and the failure stays in reports/eco_failed.
 $(ROUTE_ODB): $(FLOW_STAMPS)/route.sha
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_REPORTS)/eco_failed
 	cp $(GRT_ODB) $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route || { [ -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb ] \
-		&& grep -h 'eco: FAILED' $(FLOW_LOGS)/5_2_route.log | tee $(FLOW_REPORTS)/eco_failed \
-		&& cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_route.odb; }
+	$(ORFS) do-5_2_route || { status=$$?; [ -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb ] || exit $$status; \
+		{ grep -h 'eco: FAILED' $(FLOW_LOGS)/5_2_route.log \
+		  || echo "eco: the route session ended with status $$status after the ECO began"; } > $(FLOW_REPORTS)/eco_failed; \
+		cat $(FLOW_REPORTS)/eco_failed; cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_route.odb; }
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
 # FINISHING
