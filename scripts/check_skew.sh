@@ -24,7 +24,7 @@ export SKEW_MACRO_LIB=build/flow/lib/fakeram_256x128.lib
 export SKEW_LIMIT_PS=$limit_ps
 export SKEW_MAX_FANOUT=100
 export PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-work=build/owncheck/skew
+work=${SKEW_WORK:-build/owncheck/skew}
 mkdir -p $work
 
 passed=0
@@ -34,6 +34,7 @@ for item in $corners; do
   spef_name=${item#*=}
   export SKEW_CORNER=$corner
   export SKEW_SPEF=
+  export SKEW_DUMP=$work/$corner.arrivals
   log=$work/$corner.log
   if [ -n "$spef_folder" ]; then
     SKEW_SPEF=$spef_folder/$spef_name.spef

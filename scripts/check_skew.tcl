@@ -98,6 +98,13 @@ if {!$tree} {
 # comparison.
 report_clock_latency -digits 1
 
+# With SKEW_DUMP set, every sink's arrival is written there too (clock,
+# analysis, pin, arrival in ps), for scripts/clock_correlation.py.
+set dump ""
+if {[info exists ::env(SKEW_DUMP)] && $::env(SKEW_DUMP) ne ""} {
+  set dump [open $::env(SKEW_DUMP) w]
+}
+
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set pins [all_registers -clock_pins -clock $clock]
@@ -121,6 +128,9 @@ foreach clock [all_clocks] {
         incr missing
         continue
       }
+      if {$dump ne ""} {
+        puts $dump [format "%s %s %s %.2f" $clock_name $analysis [get_full_name $pin] $arrival]
+      }
       if {$arrival > $latest} {
         set latest $arrival
         set late_pin [get_full_name $pin]
@@ -140,4 +150,7 @@ foreach clock [all_clocks] {
   }
 }
 
+if {$dump ne ""} {
+  close $dump
+}
 finish
