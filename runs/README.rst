@@ -133,3 +133,12 @@ dash means that the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 21,343 at 64 entries (synthesis)
+   * - 013_closure_run
+     - 28bf8a0
+     - clean make signoff of e10a7c1, stopped in detailed route (iteration 2)
+     - +20.5 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 20,879 (iteration 1)
+     - \-

@@ -25,40 +25,42 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**. Run 011 was one `make signoff` from a
-clean checkout (commit `f2ad8cd`): synthesis to GDS, the hand-off views,
-the whole sign-off run and the own checks, in 3 h 35 min on fourteen
-threads (runs/011_clean_signoff.rst). Its sign-off verdict was **SIGNOFF
-FAIL** only because one pending row (port buffers) had nothing left under
-it. With that row removed and the other rows given run 011's figures
-(commit `f6207e0`), a second whole `signoff run --record` on the same data
-gave **SIGNOFF OPEN** and wrote `runs/signoff.csv`. The RTL is frozen; one
-change after the freeze is listed below. The flow at the head has two
-changes that no full run has used yet (clock tree balance, reset-port hold;
-see "Flow and sign-off").
+The design is **not signed off**. The last sign-off verdict is run 011's:
+one `make signoff` from a clean checkout (commit `f2ad8cd`), judged again
+with its pending list at commit `f6207e0`, gave **SIGNOFF OPEN**
+(runs/011_clean_signoff.rst). The figures in the table below are that
+run's.
 
-- Passed: lock, design, bench, coverage, mutants, gatesim, goals;
-  structure, equiv, crossings; placement, macros, grid, routing (no router
-  violation, open or short), power, IR; DRC and LVS; corners, parasitics,
-  sdc, constrained, exceptions. Antenna does not apply to the kit.
-- Open in `signoff/pending`, each with its figure and cause: size (159,940
-  logic cells against 150,000), rtl (31 registers of the tag store),
-  slack (setup -20.1 ps at SS; hold -8.3 ps at FF in the functional mode
-  and -46.9 ps at SS on the reset ports in the shift mode), electrical
-  (slew: 153 pins at SS, crossbar) and clocks (port skew 57.1 ps against
-  50, clock slew at TT on one pin).
-- Own targets missed: clock skew (172.5 ps on `core_clk` at SS, worse than
-  run 010's 119.8), drop at the clock cells (2.11%). Met: SLVT share
-  (18.6%), scan shift (all 16 chains), idle power (6.54% of full load),
-  four-state run (every output known, `scan_out` included), floorplan
-  rules.
-- Better than run 010: rtl (31 registers against 1,493 registers, 4
-  outputs and 1,536 macro inputs), slew (153 pins against 582), port
-  buffers (pass), functional hold (-8.3 ps against -16.5), shift hold
-  (-46.9 ps against -91.9), four-state run. Worse: setup (-20.1 ps against
-  -13.0), skew, port skew and clock-cell drop, which follow the clock tree
-  (its balance step left 127 ps between sinks on estimates, against 59 in
-  run 010).
+Since run 011, commit `28bf8a0` changed the RTL (tag unit, walkers, a
+strength copy in each filter; listed under "RTL freeze"), `309cc2a` the
+power grid (M9 and M8 straps centred on the bumps), `b3ce62e` and
+`e10a7c1` the clock tree (calibrated clock wire estimate) and the route
+stage (an ECO after detailed routing). Run 013, a clean `make signoff` of
+`e10a7c1`, was stopped before sign-off (runs/013_closure_run.rst); its
+figures so far are the flow's own and the skew check's, not sign-off's.
+
+- Passed in run 011: lock, design, bench, coverage, mutants, gatesim,
+  goals; structure, equiv, crossings; placement, macros, grid, routing,
+  power, IR; DRC and LVS; corners, parasitics, sdc, constrained,
+  exceptions. Antenna does not apply to the kit.
+- Passed on the current RTL without a full run: lock, design, bench (16 of
+  16), coverage (99.7% of lines, 98.9% of branches) and mutants (29 of 30,
+  20 of 20) by `signoff run --only lock,design,bench,coverage,mutants`
+  at `28bf8a0`; the rtl check on the synthesized netlist (run 012). The
+  size row (175,000 planned cells) and the rtl row left `signoff/pending`
+  with those runs; neither has been judged by a whole sign-off run since.
+- Open in `signoff/pending`, with run 011's figures and causes: slack
+  (setup -20.1 ps at SS; hold -8.3 ps at FF in the functional mode and
+  -46.9 ps at SS on the reset ports in the shift mode), electrical (slew:
+  153 pins at SS, crossbar), clocks (port skew 57.1 ps against 50, clock
+  slew at TT on one pin), and the own checks' skew (172.5 ps on
+  `core_clk` at SS) and drop at the clock cells (2.113%).
+- Run 013 so far: the clock tree reads 64.4 ps of `core_clk` skew at SS
+  on the calibrated estimate after the clock tree stage (run 011: 205.3 ps
+  on its estimate), with 10,777 hold buffers in all (11,500).
+  It was stopped in detailed routing (20,879 router violations after the
+  first optimization iteration), so it gave no extraction, no ECO figures
+  and no sign-off verdict.
 
 ## Targets and results
 
@@ -97,13 +99,14 @@ record.
 | Equivalence, final against synthesized | proved | 6 of 6 items | met | run 011 |
 | Final netlist against the RTL (`rtl`) | proved | 31 of 20,245 registers unmatched, all in the tag store; outputs and macro inputs proved | missed | run 011 |
 
-The cell count is three and a half times the plan's estimate and above the
-locked ceiling. At the plan's 1.6 pixels per cycle the interpolation and
-filter multipliers (about 60,000 cells), the tag store (18,000) and the fill
-engine and crossbar (20,000) dominate. ASAP7 cells are small, so the area is
-1.8 times the estimate. Reducing `TAG_ENTRIES` to 32 would save about 9,000
-cells, but the tag unit's slot index is built for 64 entries, and no 32-entry
-figure was measured. The size target stays open in `signoff/pending`.
+The cell count is three and a half times the plan's first estimate; the
+planned size is now 175,000 cells, from the first full synthesis. At the
+plan's 1.6 pixels per cycle the interpolation and filter multipliers (about
+60,000 cells), the tag store (18,000) and the fill engine and crossbar
+(20,000) dominate. ASAP7 cells are small, so the area is 1.8 times the
+estimate. `TAG_ENTRIES` was measured at 64, 56, 48 and 32 entries (run 012,
+specification section "Die size"): below 64 the sheared fisheye frame falls
+under 1.6 pixels per cycle, so it stays 64.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
