@@ -113,8 +113,9 @@ global route           66 min       no overflow; setup from -75.3 to +20.5 ps
                                     +15.0 ps (1,258 to +15.0); 185,649 cells
 detailed route         stopped      72,582 violations after iteration 0
                        after 2 h    (66,181), 20,879 after iteration 1,
-                                    which took about 40 min; peak 25.6 GB;
-                                    stopped in iteration 2
+                                    which took about 40 min, 18,870 after
+                                    iteration 2 (about 20 min); peak 25.6
+                                    GB; stopped in iteration 3
 =====================  ===========  ============================================
 
 The global route stage took 66 minutes against 27 in run 011, 40 of them
@@ -161,8 +162,12 @@ The ECO stage (its first use in a full run), fill, the final reports, GDS,
 the views, the sign-off run, the IR maps and the own checks. No figure of
 setup, hold, slew, port skew, clock slew, extracted skew or clock-cell drop
 comes from this run. The router took longer than in run 011 (iteration 1
-alone about 40 minutes, against 55 minutes for all 15 iterations there);
-why was not analysed.
+alone about 40 minutes, against 55 minutes for all 15 iterations there),
+and its violations fell slowly (72,582, 20,879, 18,870). Why was not
+analysed. One candidate, not checked: the power grid of commit
+``309cc2a`` has twice the M8 and M9 straps, and their via stacks down to
+M7 take signal tracks; the router's violation report and the congestion
+map of this run against run 011's are the first things to read.
 
 What follows
 ------------
