@@ -165,7 +165,8 @@ comes from this run. The router took longer than in run 011 (iteration 1
 alone about 40 minutes, against 55 minutes for all 15 iterations there),
 and its violations fell slowly (72,582, 20,879, 18,870). Why was not
 analysed. One candidate, not checked: the power grid of commit
-``309cc2a`` has twice the M8 and M9 straps, and their via stacks down to
+``309cc2a`` has three times the M8 and M9 straps (a sixth of the bump
+pitch instead of half), and their via stacks down to
 M7 take signal tracks; the router's violation report and the congestion
 map of this run against run 011's are the first things to read.
 
