@@ -228,10 +228,12 @@ Reading of run 011 as a hand-off
 Run 011, the first clean ``make signoff``, was read as a receiving team
 would read a hand-off. Each finding below is a fault in the design, the
 flow or the bench, with its fix or the reason there is none, and the run
-or test that covers it. Run 013, the first full run after the fixes, was
-stopped in detailed routing, so a row that names its routed, extracted or
-sign-off figures is not covered yet; the clock tree's estimated skew is the
-only run 013 figure so far (runs/013_closure_run.rst).
+or test that covers it. Runs 013 and 014, the first two full runs after
+the fixes (the same code, the same figures), were both stopped in detailed
+routing, so a row that names their routed, extracted or sign-off figures
+is not covered yet; the clock tree's estimated skew and hold-buffer count
+are the only such figures so far (runs/013_closure_run.rst,
+runs/014_closure_run.rst).
 
 .. list-table::
    :header-rows: 1

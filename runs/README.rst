@@ -142,3 +142,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 20,879 (iteration 1)
      - \-
+   * - 014_closure_run
+     - 28bf8a0
+     - clean make signoff of 1487551 (the code of run 013), stopped in detailed route (iteration 13)
+     - +20.5 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 1,180 (iteration 12)
+     - \-

@@ -35,9 +35,11 @@ Since run 011, commit `28bf8a0` changed the RTL (tag unit, walkers, a
 strength copy in each filter; listed under "RTL freeze"), `309cc2a` the
 power grid (M9 and M8 straps centred on the bumps), `b3ce62e` and
 `e10a7c1` the clock tree (calibrated clock wire estimate) and the route
-stage (an ECO after detailed routing). Run 013, a clean `make signoff` of
-`e10a7c1`, was stopped before sign-off (runs/013_closure_run.rst); its
-figures so far are the flow's own and the skew check's, not sign-off's.
+stage (an ECO after detailed routing). Runs 013 and 014, clean `make
+signoff` runs of that code (commits `e10a7c1` and `1487551`), were both
+stopped in detailed routing, before the ECO and sign-off
+(runs/013_closure_run.rst, runs/014_closure_run.rst); their figures are
+the flow's own and the skew check's, not sign-off's.
 
 - Passed in run 011: lock, design, bench, coverage, mutants, gatesim,
   goals; structure, equiv, crossings; placement, macros, grid, routing,
@@ -55,12 +57,18 @@ figures so far are the flow's own and the skew check's, not sign-off's.
   153 pins at SS, crossbar), clocks (port skew 57.1 ps against 50, clock
   slew at TT on one pin), and the own checks' skew (172.5 ps on
   `core_clk` at SS) and drop at the clock cells (2.113%).
-- Run 013 so far: the clock tree reads 64.4 ps of `core_clk` skew at SS
-  on the calibrated estimate after the clock tree stage (run 011: 205.3 ps
-  on its estimate), with 10,777 hold buffers in all (11,500).
-  It was stopped in detailed routing (20,879 router violations after the
-  first optimization iteration), so it gave no extraction, no ECO figures
-  and no sign-off verdict.
+- Runs 013 and 014 (the same figures; the flow is deterministic at its
+  fixed thread count): the clock tree reads 64.4 ps of `core_clk` skew at
+  SS on the calibrated estimate after the clock tree stage (run 011: 205.3
+  ps on its estimate), with 10,777 hold buffers in all (11,500). The global
+  router's own estimate of the same tree reads 133.5 ps, about 108 ps later
+  on average, so the global-route repair works against a skew that the
+  calibrated estimate does not show. Run 014's detailed router was left
+  with 1,180 violations after 12 iterations, all in one 40 x 20 um box of
+  crossbar cells below tile banks 5 and 2 (20 signal pins per square
+  micron there, 11 on average), clearing about 30 an iteration, and was
+  stopped; neither run gave an extraction, ECO figures or a sign-off
+  verdict.
 
 ## Targets and results
 
