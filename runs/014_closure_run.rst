@@ -187,23 +187,41 @@ The router's hotspot has to be cleared at its cause before the next full
 run; without that, a third attempt of the same code would stop where this
 one did. The trial shows that gaps between the cells alone do not clear
 it, so the violations follow the routing demand through the box, not the
-access to single pins. The nets of the crossbar cells there run along the
-banks' lower edge into the two pin channels at x 180 to 190 um and 241 to
-251 um, each of which takes the pins of a facing pair of banks
-(specification, section "Floorplan"). The next steps, in this order:
+access to single pins.
 
-1. Read the global router's demand and capacity per layer in the box's
-   gcells against the rest of the bank row's lower edge, and the share of
-   the box's routes that are crossbar nets into banks 1, 5, 2 and 6.
-2. Judge at global route, then with a detailed route from the same
-   database as here, the fixes that follow from step 1: a partial
-   placement blockage below the bank row between the pin channels, so
-   that the crossbar spreads along the row; or a lower global-route
-   capacity in the box, so that the global router does not plan more
-   routes through it than the detailed router can build. A change of the
-   banks' orientation (one bank's pins to a channel) is a change of the
-   specification's floorplan and needs its review.
-3. The global-route repair works on a clock estimate about 108 ps late
+The global router's guides in run 014's ``5_1_grt.odb`` show where that
+demand comes from. They were counted per layer over the box (x 200 to 240
+um, y 115 to 135 um) and over a box of the same size below banks 3 and 7
+(x 280 to 320 um), where the router had no violations:
+
+=====  ==============  =================
+Layer  Hotspot guides  Reference guides
+=====  ==============  =================
+M2     23,963          13,109
+M3     16,401          4,767
+M4     9,878           301
+M5     6,037           106
+M6     2,904           25
+M7     828             3
+=====  ==============  =================
+
+4,673 nets have guides in the hotspot, 3,757 of them the crossbar's own,
+and only one of them reaches a bank's pin (the reference box: 3,803 nets,
+124 of the crossbar, 40 to banks 3 and 7). The load is therefore the
+crossbar's internal wiring passing through the middle of the bank row's
+south face, on M3 to M6, where the rest of that face carries almost
+nothing; the bank pins and their channels are not the cause. The global
+router counted no overflow there, so its capacity on those layers in the
+box is more than the detailed router can build next to 20 pins per square
+micron. The next steps, in this order:
+
+1. Judge at global route, then with a detailed route from the same
+   database as here, the fixes that follow: a lower global-route
+   capacity on M2 to M4 in the box, so that the global router plans the
+   crossbar's crossing routes around it; and a partial placement blockage
+   there, so that the crossbar's cells spread along the row's south face
+   and their nets cross over a wider band.
+2. The global-route repair works on a clock estimate about 108 ps late
    against the calibrated one and 130 ps wide. Measure it against this
    tree's extraction once a run passes detailed routing; until then the
    stage's hold repair (2,035 buffers) is suspect of answering a skew that
