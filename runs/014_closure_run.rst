@@ -209,8 +209,8 @@ M7     828             3
 and only one of them reaches a bank's pin (the reference box: 3,803 nets,
 124 of the crossbar, 40 to banks 3 and 7). The load is therefore the
 crossbar's internal wiring passing through the middle of the bank row's
-south face, on M3 to M6, where the rest of that face carries almost
-nothing; the bank pins and their channels are not the cause. The global
+south face, on M3 to M6, where the reference box on the same face carries
+almost nothing; the bank pins and their channels are not the cause. The global
 router counted no overflow there, so its capacity on those layers in the
 box is more than the detailed router can build next to 20 pins per square
 micron. The next steps, in this order:

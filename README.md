@@ -67,9 +67,9 @@ the flow's own and the skew check's, not sign-off's.
   with 1,180 violations after 12 iterations, all in one 40 x 20 um box of
   crossbar cells below tile banks 5 and 2 (20 signal pins per square
   micron there, 11 on average, and the crossbar's own nets crossing it on
-  M3 to M6 at 30 to 100 times the guides of the rest of the row's south
-  face), clearing about 30 an iteration, and was stopped; neither run gave an extraction, ECO figures or a sign-off
-  verdict.
+  M4 to M6 at 30 to 120 times the guides of a clean box on the row's south
+  face), clearing about 30 an iteration, and was stopped; neither run
+  gave an extraction, ECO figures or a sign-off verdict.
 
 ## Targets and results
 
