@@ -221,6 +221,13 @@ micron. The next steps, in this order:
    crossbar's crossing routes around it; and a partial placement blockage
    there, so that the crossbar's cells spread along the row's south face
    and their nets cross over a wider band.
+   A first global-route trial on run 014's database, with the capacity
+   of M2 to M6 in the box lowered by 70%
+   (``set_global_routing_region_adjustment``), was still in the global
+   router's overflow iterations (18 of 30, about a minute each, where
+   run 014's global route needed 12) after 20 minutes and was stopped; it
+   gave no figure. A smaller cut, or the cut together with the blockage,
+   is the next trial.
 2. The global-route repair works on a clock estimate about 108 ps late
    against the calibrated one and 130 ps wide. Measure it against this
    tree's extraction once a run passes detailed routing; until then the
