@@ -58,7 +58,11 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(LDC_FLOW_DIR)/scan_stitch.tcl
+# Fixed cells on half the sites below the bank row's middle spread the
+# crossbar during global placement (crossbar_spread.tcl); place_finish.tcl
+# removes them and stitches the scan chains.
+export PRE_GLOBAL_PLACE_TCL = $(LDC_FLOW_DIR)/crossbar_spread.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDC_FLOW_DIR)/place_finish.tcl
 
 # PLACEMENT REPAIR
 # The placement stages drop the floorplan's tie settings from their

@@ -72,7 +72,8 @@ $(FLOW_STAMPS)/floorplan.sha: flow-force $(SYNTH_ODB)
 
 $(FLOW_STAMPS)/place.sha: flow-force $(FLOORPLAN_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" PLACEMENT ROUTING \
-		--files $(FLOORPLAN_ODB) $(SDC_SOURCES) flow/scan_stitch.tcl flow/report_place.tcl \
+		--files $(FLOORPLAN_ODB) $(SDC_SOURCES) flow/crossbar_spread.tcl flow/place_finish.tcl \
+		flow/scan_stitch.tcl flow/report_place.tcl \
 		flow/check_place.tcl scripts/check_floorplan.py
 
 $(FLOW_STAMPS)/resize.sha: flow-force $(PLACED_ODB)
