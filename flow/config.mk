@@ -93,6 +93,7 @@ export LDC_CLOCK_WIRE_C = 0.117
 # estimated parasitics and extraction reads slower: in run 010 setup closed
 # at global route with +0.2 ps and read -13.0 ps extracted at SS, and hold,
 # repaired to +10 ps, read -16.5 ps at FF.
+# The global-route stage repairs setup only (route_prepare.tcl).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
