@@ -93,7 +93,6 @@ export LDC_CLOCK_WIRE_C = 0.117
 # estimated parasitics and extraction reads slower: in run 010 setup closed
 # at global route with +0.2 ps and read -13.0 ps extracted at SS, and hold,
 # repaired to +10 ps, read -16.5 ps at FF.
-# The global-route stage repairs setup only (route_prepare.tcl).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
@@ -101,6 +100,7 @@ export HOLD_SLACK_MARGIN = 15
 export MAX_ROUTING_LAYER = M7
 
 # ROUTE STAGES
+# The global-route stage repairs setup only (route_prepare.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_FLOW_DIR)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
