@@ -231,9 +231,13 @@ flow or the bench, with its fix or the reason there is none, and the run
 or test that covers it. Runs 013 and 014, the first two full runs after
 the fixes (the same code, the same figures), were both stopped in detailed
 routing, so a row that names their routed, extracted or sign-off figures
-is not covered yet; the clock tree's estimated skew and hold-buffer count
-are the only such figures so far (runs/013_closure_run.rst,
-runs/014_closure_run.rst).
+is not covered by them. Run 015, the third, routed with 0 violations and
+ran the ECO, whose figures before the repairs (extracted) are in its
+record; its ECO's router had not finished when it was written, so it has
+no figures after the ECO and no sign-off verdict either
+(runs/013_closure_run.rst, runs/014_closure_run.rst,
+runs/015_closure_run.rst). The rows below that name run 013 are covered
+only as far as these runs went.
 
 .. list-table::
    :header-rows: 1

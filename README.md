@@ -35,11 +35,16 @@ Since run 011, commit `28bf8a0` changed the RTL (tag unit, walkers, a
 strength copy in each filter; listed under "RTL freeze"), `309cc2a` the
 power grid (M9 and M8 straps centred on the bumps), `b3ce62e` and
 `e10a7c1` the clock tree (calibrated clock wire estimate) and the route
-stage (an ECO after detailed routing). Runs 013 and 014, clean `make
-signoff` runs of that code (commits `e10a7c1` and `1487551`), were both
-stopped in detailed routing, before the ECO and sign-off
-(runs/013_closure_run.rst, runs/014_closure_run.rst); their figures are
-the flow's own and the skew check's, not sign-off's.
+stage (an ECO after detailed routing), `4962884` global placement (the
+crossbar spread below tile banks 5 and 2) and `dc65136` the global-route
+stage (setup repair only). Runs 013 and 014, clean `make signoff` runs of
+`e10a7c1` and `1487551`, were both stopped in detailed routing
+(runs/013_closure_run.rst, runs/014_closure_run.rst). Run 015
+(runs/015_closure_run.rst), `make signoff` of `4962884` resumed at the
+clock tree at `8063fdf`, routed with 0 violations and ran the ECO for
+the first time, but its ECO's router was still clearing the last
+violations when this status was written, so it has no sign-off verdict
+either; its figures are the flow's own, not sign-off's.
 
 - Passed in run 011: lock, design, bench, coverage, mutants, gatesim,
   goals; structure, equiv, crossings; placement, macros, grid, routing,
@@ -58,18 +63,25 @@ the flow's own and the skew check's, not sign-off's.
   slew at TT on one pin), and the own checks' skew (172.5 ps on
   `core_clk` at SS) and drop at the clock cells (2.113%).
 - Runs 013 and 014 (the same figures; the flow is deterministic at its
-  fixed thread count): the clock tree reads 64.4 ps of `core_clk` skew at
-  SS on the calibrated estimate after the clock tree stage (run 011: 205.3
-  ps on its estimate), with 10,777 hold buffers in all (11,500). The global
-  router's own estimate of the same tree reads 133.5 ps, about 108 ps later
-  on average, so the global-route repair works against a skew that the
-  calibrated estimate does not show. Run 014's detailed router was left
-  with 1,180 violations after 12 iterations, all in one 40 x 20 um box of
-  crossbar cells below tile banks 5 and 2 (20 signal pins per square
-  micron there, 11 on average, and the crossbar's own nets crossing it on
-  M4 to M6 at 30 to 120 times the guides of a clean box on the row's south
-  face), clearing about 30 an iteration, and was stopped; neither run
-  gave an extraction, ECO figures or a sign-off verdict.
+  fixed thread count): the clock tree read 64.4 ps of `core_clk` skew at
+  SS on the calibrated estimate (run 011: 205.3 ps on its estimate); the
+  global router's own estimate of the same tree read 133.5 ps, about 108
+  ps later on average. Run 014's detailed router was left with 1,180
+  violations after 12 iterations, all in one 40 x 20 um box of crossbar
+  cells below tile banks 5 and 2 (19 signal pins per um2 there against 15
+  in a box that routed clean).
+- Run 015: global placement kept the crossbar out of half of that box
+  (8.3 signal pins per um2 in it, was 16.9); the clock tree read 70.5 ps
+  of `core_clk` skew at SS on the calibrated estimate, with 8,928 hold
+  buffers; global route had no overflow and closed setup at +20.1 ps
+  (margin 20 ps) without a hold repair, whose first form had stopped
+  converging; detailed routing reached 0 violations after 13 iterations
+  (63 min). The ECO read setup -6.7 ps, hold -34.9 ps (566 endpoints) and
+  129 slew or capacitance violations on the extracted routed design,
+  added 1,014 buffers and resized 18 cells; its router, on 2,049 nets,
+  came down from 12,387 violations to about 230, nearly all in the
+  channel between tile banks 2 and 6, and was clearing a few an
+  iteration when this status was written.
 
 ## Targets and results
 
@@ -196,6 +208,12 @@ The database before the ECO is kept as `5_2_route_pre_eco.odb`, and the
 figures before and after are in the route log (`eco before`, `eco after`).
 If the ECO stops on an error, the stage goes on with that database and
 writes the failure to `build/flow/reports/eco_failed`.
+
+Global placement keeps the crossbar out of half the sites below tile
+banks 5 and 2 (`flow/crossbar_spread.tcl`), where run 014's router
+stalled. The global-route stage repairs setup only: its parasitic
+estimate puts the clock arrivals about 108 ps late, so hold is left as
+the clock tree stage repaired it and is repaired again in the ECO.
 
 The clock tree stage estimates clock wires at the resistance and
 capacitance that extraction gave run 011's routed trunk (17.8 ohm/um,
