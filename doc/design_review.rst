@@ -232,9 +232,10 @@ or test that covers it. Runs 013 and 014, the first two full runs after
 the fixes (the same code, the same figures), were both stopped in detailed
 routing, so a row that names their routed, extracted or sign-off figures
 is not covered by them. Run 015, the third, routed with 0 violations and
-ran the ECO, whose figures before the repairs (extracted) are in its
-record; its ECO's router had not finished when it was written, so it has
-no figures after the ECO and no sign-off verdict either
+ran the ECO, whose figures before and after (extracted) are in its
+record, covering F3 as far as the flow's own figures go; it had not
+reached sign-off when the record was written, so it has no sign-off
+verdict either
 (runs/013_closure_run.rst, runs/014_closure_run.rst,
 runs/015_closure_run.rst). The rows below that name run 013 are covered
 only as far as these runs went.

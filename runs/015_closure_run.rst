@@ -186,11 +186,35 @@ nets without parasitics get wire load models (EST-0027): the nets that the
 repairs change lose their extracted parasitics until the ECO's second
 extraction, which is the figure that counts.
 
-The ECO's router started from 12,387 violations and came down to 256
-after ten iterations, 232 of them in the 20 x 20 um box x 240 to 260,
-y 120 to 140 um: the channel between tile banks 2 and 6, whose pins face
-it, beside the spread box, where the guides were already the densest
-(table above).
+The ECO's router started from 12,387 violations and reached 0 after 23
+iterations (12,387, 2,423, 1,739, 752, 547, 463, 413, 372, 315, 306, 256,
+255, 227, 200, 128, 52, 24, 63, 18, 8, 4, 4, 0), with no antenna
+violation. Until about the tenth iteration, 232 of its 256 violations lay
+in the 20 x 20 um box x 240 to 260, y 120 to 140 um: the channel between
+tile banks 2 and 6, whose pins face it, beside the spread box, where the
+guides were already the densest (table above). The whole ECO took 116
+minutes (6,949 s), most of it in that routing.
+
+The line ``eco after``, on the ECO's second extraction
+(``eco_after.spef``), against ``eco before``:
+
+===============================  ======================  ==========================
+Figure                           Before the ECO          After the ECO
+===============================  ======================  ==========================
+setup                            WNS -6.7 ps, TNS        WNS +5.2 ps, TNS 0
+                                 -6.7 ps
+hold                             WNS -34.9 ps, TNS       WNS -5.9 ps, TNS -6.0 ps
+                                 -4,035.2 ps             (``addr_in[2]`` and
+                                                         ``addr_in[7]`` of tile bank
+                                                         5)
+slew or capacitance              129 violations          16 violations
+router violations                0                       0
+===============================  ======================  ==========================
+
+These are the flow's figures at its slow and fast corners, not sign-off's.
+The two hold misses and the 16 slew or capacitance violations are on nets
+that the repairs estimated without parasitics (EST-0027) and extraction
+then read slower or more loaded.
 
 Hold before the ECO
 -------------------
@@ -213,22 +237,22 @@ ECO's database had not been written.
 State at landing
 ----------------
 
-At 03:37 the ECO's router had 128 violations after its fifteenth
-iteration (12,387, 2,423, 1,739, 752, 547, 463, 413, 372, 315, 306, 256,
-255, 227, 200, 128). The run had not reached the ECO's second extraction,
-the final stage, the views, sign-off or the own checks. It has no
-sign-off verdict, and the pending list keeps run 011's figures.
+The route stage finished at about 04:05 with the ECO's database, and the
+final stage (fill, final report) was running when this record was
+written. The run had not reached the views, sign-off or the own checks,
+so it has no sign-off verdict, and the pending list keeps run 011's
+figures.
 
 What follows
 ------------
 
 1. Finish the run: ``make signoff`` in the same build folder goes on from
-   the first stage whose inputs changed. If the route stage did not
-   finish, it starts again from this run's global route (63 minutes of
-   routing, then the ECO).
+   the final stage, as the route stage's database and stamp are kept.
+   On a new build folder the route stage takes about three hours (63
+   minutes of routing, 116 of ECO).
 2. The ECO's router: find what the ECO put into the box x 240 to 260,
-   y 120 to 140 (the channel between tile banks 2 and 6) from the ECO's
-   saved databases, and whether a wider crossbar spread (the box to the
+   y 120 to 140 (the channel between tile banks 2 and 6) from the
+   databases before and after the ECO, and whether a wider crossbar spread (the box to the
    right of the spread box held 17.3 signal pins per um2 after the
    spread, the most below the bank row) or placing the hold buffers away
    from the channel gives the ECO's router room.
@@ -241,3 +265,12 @@ What follows
    ECO.
 4. Then the sign-off items of the closure issue as listed in the README,
    and the release run.
+
+Layout
+------
+
+.. image:: pictures/final_015.png
+
+The final database of this run (``6_final.odb``, after the ECO and fill)
+with its signal wires, drawn by ``scripts/layout_picture.tcl`` as ``make
+picture-final`` draws it, from the run's build folder.

@@ -153,10 +153,10 @@ dash means that the run did not reach the stage that gives the figure.
      - \-
    * - 015_closure_run
      - 28bf8a0
-     - make signoff of 4962884, resumed at the clock tree at 8063fdf; routed, in the ECO's route at landing
-     - -6.7 (extracted, before the ECO)
-     - -6.7
-     - -34.9 (extracted, before the ECO)
+     - make signoff of 4962884, resumed at the clock tree at 8063fdf; routed and ECO, in the final stage at landing
+     - +5.2 (extracted, after the ECO)
      - 0
-     - 0 (iteration 12); ECO route about 230
+     - -5.9 (extracted, after the ECO)
+     - 0
+     - 0 (iteration 12; ECO route 0)
      - \-

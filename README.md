@@ -42,9 +42,10 @@ stage (setup repair only). Runs 013 and 014, clean `make signoff` runs of
 (runs/013_closure_run.rst, runs/014_closure_run.rst). Run 015
 (runs/015_closure_run.rst), `make signoff` of `4962884` resumed at the
 clock tree at `8063fdf`, routed with 0 violations and ran the ECO for
-the first time, but its ECO's router was still clearing the last
-violations when this status was written, so it has no sign-off verdict
-either; its figures are the flow's own, not sign-off's.
+the first time, also to 0 router violations; it was in the final stage,
+before the views, sign-off and the own checks, when this status was
+written, so it has no sign-off verdict either. Its figures are the
+flow's own, not sign-off's.
 
 - Passed in run 011: lock, design, bench, coverage, mutants, gatesim,
   goals; structure, equiv, crossings; placement, macros, grid, routing,
@@ -79,9 +80,10 @@ either; its figures are the flow's own, not sign-off's.
   (63 min). The ECO read setup -6.7 ps, hold -34.9 ps (566 endpoints) and
   129 slew or capacitance violations on the extracted routed design,
   added 1,014 buffers and resized 18 cells; its router, on 2,049 nets,
-  came down from 12,387 violations to about 230, nearly all in the
-  channel between tile banks 2 and 6, and was clearing a few an
-  iteration when this status was written.
+  reached 0 violations after 23 iterations (116 minutes for the ECO),
+  and its second extraction read setup +5.2 ps, hold -5.9 ps (2
+  endpoints, macro inputs of tile bank 5) and 16 slew or capacitance
+  violations.
 
 ## Targets and results
 
