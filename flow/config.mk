@@ -115,6 +115,9 @@ export POST_DETAIL_ROUTE_TCL = $(LDC_FLOW_DIR)/eco_route.tcl
 export LDC_ECO_SLEW_MARGIN = 5
 export LDC_ECO_SETUP_MARGIN = 5
 export LDC_ECO_HOLD_MARGIN = 5
+# Buffer that takes over the far half of a net's loads when sizing its
+# driver cannot bring the extracted slew within the limit (eco_slew.tcl).
+export LDC_ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
 # core_clk skew at the slow and the fast corner that the balance by
 # flavour changes aims at (eco_skew.tcl), 10 ps inside the specification's 80 ps for the
 # difference between the ECO's extraction and sign-off's, and at most that

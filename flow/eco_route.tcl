@@ -13,6 +13,7 @@
 # This script's folder, for the extraction and skew scripts beside it.
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::eco_dir/eco_skew.tcl
+source $::eco_dir/eco_slew.tcl
 
 proc ::eco_report {label} {
   # with_output_to_variable puts the report into the variable that it names.
@@ -68,9 +69,16 @@ proc ::eco_pass {pass} {
   # REPAIR
   # Slew and capacitance first (the crossbar's nets), then setup at the slow
   # corner and hold at the fast one, each with a small margin over the
-  # extracted figures.
+  # extracted figures. What repair_design leaves, judged on its own wire
+  # estimate, is repaired on the extraction by eco_slew.tcl.
   global_route -start_incremental
   repair_design -slew_margin $::env(LDC_ECO_SLEW_MARGIN) -cap_margin $::env(LDC_ECO_SLEW_MARGIN)
+  # An error there is logged and the pass goes on: the ECO's other repairs
+  # are worth more than the slew, and what is left shows in the next
+  # extraction's figures and at sign-off.
+  if {[catch {::eco_slew_repair $::env(LDC_ECO_SLEW_BUFFER)} message]} {
+    puts "eco_slew: FAILED: $message; the pass goes on without it"
+  }
   repair_timing -setup -setup_margin $::env(LDC_ECO_SETUP_MARGIN) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(LDC_ECO_HOLD_MARGIN)
 

@@ -103,7 +103,7 @@ $(FLOW_STAMPS)/grt.sha: flow-force $(CTS_ODB)
 
 $(FLOW_STAMPS)/route.sha: flow-force $(GRT_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" "DETAILED ROUTE ECO" \
-		--files $(GRT_ODB) $(SDC_SOURCES) flow/eco_route.tcl flow/eco_extract.tcl flow/eco_skew.tcl
+		--files $(GRT_ODB) $(SDC_SOURCES) flow/eco_route.tcl flow/eco_extract.tcl flow/eco_skew.tcl flow/eco_slew.tcl
 
 $(FLOW_STAMPS)/final.sha: flow-force $(ROUTE_ODB)
 	@$(STAMP) $@ --sections "LIBRARIES AND CORNERS" ROUTING "ROUTE STAGES" FINISHING \
