@@ -44,6 +44,19 @@ proc iterm_name {iterm} {
   return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Centre of a list of pins, in database units (integer mean of their
+# boxes' centres).
+proc pins_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 # Sink pins below a net, through buffers, inverters and clock gates.
 proc sinks_below {net} {
   set found {}
@@ -197,6 +210,64 @@ proc leaf_nets {} {
   }
   return $found
 }
+
+# LEAF BUFFERS AT THEIR SINKS
+# The builder places a sparse tree's leaf buffers at its own tap points,
+# not at their sinks: on run 017's routed database seven of the BIST
+# tree's sixteen leaf buffers lay 21.6 to 73.6 um from the centre of their
+# clock pins (of all other leaves, only the two at the core_clk root, which
+# also feed the tree below a clock gate, lay over 20 um), and their
+# registers read up to 94.7 ps of clock slew at TT, against 60, on 27 pins
+# (clknet_4_1__leaf_bist_clk: a BUFx8 at (49.4, 99.8) um driving nine
+# registers at (43, 48 to 50) and one at (43.2, 9.9); a BUFx24 took it
+# only to 87.8 ps, so the wire, not the driver, sets the slew). A leaf
+# buffer that drives only clock pins (and the builder's dummy loads) and
+# lies more than 20 um from their centre moves there, with its dummy
+# loads; its parent's wire grows instead, at a pin that the clock slew
+# limit does not judge, and the steps below give it a nearer parent and
+# pad it. In a trial of this stage on run 018's placement (four threads),
+# six leaf buffers moved (21.7 to 73.7 um), and at TT on the placement
+# estimate the clock pins over 60 ps fell from 26 to 1 (the pipe tree's
+# clock gate at 81.0 ps, the same in both, on a net that the step leaves
+# alone), with 7,973 hold buffers against 8,006, and global route then
+# gave 1,401,565 um of wire against 1,401,959 and 73 slew repairs
+# against 75.
+set leaf_moves 0
+foreach item [leaf_nets] {
+  lassign $item net sinks
+  if {[$net getFirstOutput] eq "NULL"} continue
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  if {[string match macro_clkbuf_* [$leaf getName]]} continue
+  # Loads that pass the clock on must be dummies: no net, or no load, at
+  # their output.
+  set dummies {}
+  set mixed 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![clock_passes $inst]} continue
+    set output [signal_pin $inst Output]
+    if {$output ne "" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      set mixed 1
+    } else {
+      lappend dummies $inst
+    }
+  }
+  if {$mixed} continue
+  lassign [pins_centre $sinks] x y
+  lassign [centre [$leaf getBBox]] leaf_x leaf_y
+  set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  if {$distance <= 20 * $dbu} continue
+  foreach inst [concat [list $leaf] $dummies] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr leaf_moves
+  puts [format "cts: %s moved %.1f um to the centre of its %d clock pins (%d dummy loads with it)" \
+    [$leaf getName] [expr {double($distance) / $dbu}] [llength $sinks] [llength $dummies]]
+}
+puts "cts: $leaf_moves leaf buffers moved to their clock pins"
 
 # FAR LEAVES
 # The builder's clustering left a few leaf buffers more than 60 um from
@@ -372,15 +443,7 @@ for {set pass 0} {$pass < 3 && [llength $across] > 0} {incr pass} {
       }
     }
     if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [centre [$iterm getBBox]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
+    lassign [pins_centre $far] x y
     set parent [[signal_pin $leaf Input] getNet]
     set new_net [add_clock_net balance_split_${split}_net]
     add_buffer balance_split_$split [$leaf getMaster] $x $y $parent $new_net
@@ -423,15 +486,7 @@ proc pad_early_leaves {target window} {
       }
     }
     set count [expr {max(1, int(($target - $window / 2 - $mean) / $step))}]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $sinks {
-      lassign [centre [$iterm getBBox]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $sinks]}]
-    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [pins_centre $sinks] x y
     set source $net
     for {set index 0} {$index < $count} {incr index} {
       set next [add_clock_net balance_leaf_${::leaf_buffers}_net]
