@@ -238,7 +238,11 @@ the rows name its figures where they cover a finding
 (runs/013_closure_run.rst, runs/014_closure_run.rst,
 runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
 ``6823ed7``, gave SIGNOFF FAIL with its routing, drc, lvs and hold passing
-(runs/017_closure_run.rst); the rows name its figures.
+(runs/017_closure_run.rst). Run 018, a clean ``make signoff`` started from
+``9c1cafa`` whose checkout moved to ``146c400`` before the route stage,
+gave SIGNOFF FAIL on a stale pending row and the clock slew at TT, with
+every other check and every own check passing (runs/018_closure_run.rst);
+the rows name its figures.
 
 .. list-table::
    :header-rows: 1
@@ -269,16 +273,19 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        extracted latency with a standard deviation of 9.7 ps. Leaves are
        padded to a 30 ps window, and a tree whose tail ends after every
        other tree loses chain buffers.
-     - run 017: not closed. Skew 93.5 ps at SS, 80.4 ps at TT, 78.3 ps at
-       FF extracted (estimate 63.6 ps), port skew 49.2 ps at SS (passes),
-       8,006 hold buffers at the clock tree and 673 in the ECO (run 015:
-       97.1 ps, 57.2 ps, 8,928 and 950; run 011: 172.5 ps, 57.1 ps,
-       11,500). Run 015's table of estimate against extraction (standard
-       deviation 14.2 ps) finds the tile cache and mesh store up to 64 ps
-       late, where trunk nets with pins on both sides of a bank are routed
-       round it; run 017 has the same detours. After it, not yet in a full
-       run: 0.1 on M6 in global routing (``ac0b185``) and the ECO's skew
-       balance by threshold-voltage flavours (``862f9bb``)
+     - run 018: skew 69.9 ps at SS, 60.7 ps at TT, 67.3 ps at FF
+       extracted (limit 80), port skew 31.1 ps at SS, 8,006 hold buffers at
+       the clock tree and 182 in the ECO (run 017: 93.5, 80.4 and 78.3 ps,
+       49.2 ps, 8,006 and 673; run 011: 172.5 ps at SS, 57.1 ps, 11,500),
+       with 0.1 on M6 in global routing (``ac0b185``), which takes the
+       trunk nets over the banks, and the ECO's skew balance by
+       threshold-voltage flavours (``862f9bb``: 79.8 to 69.9 ps at the slow
+       corner). Run 015's table of estimate against extraction (standard
+       deviation 14.2 ps) gave the cause. Open: the clock slew at TT on two
+       BIST-tree leaf nets (88.1 ps on 16 pins), whose leaf buffers the
+       builder left 54 to 96 um from their registers; the clock tree stage
+       moves such buffers since ``9c6071e`` (a stage trial, not yet in a
+       full run)
    * - F3
      - No working ECO on the routed database. In a new session the router
        routed every net again.
@@ -287,13 +294,14 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        routing: extraction, slew, setup and hold repair on the extracted
        parasitics, legalization of changed cells only, and an incremental
        route.
-     - run 017: the ECO's figures over two passes (setup -5.4 to +6.5
-       ps, hold -32.3 to +5.0 ps, slew or capacitance 294 to 36
-       violations), its extraction in a session of its own, and sign-off's
-       routing, drc and lvs passed (run 015, extracting in the route
-       session, lost the router's patches and failed all three). Open:
-       the 36 violations on three crossbar nets, whose routed wire the
-       Steiner estimate of ``repair_design`` does not see
+     - run 018: the ECO's figures in one pass (setup +4.2 to +11.2 ps,
+       hold -29.5 to +3.4 ps, slew or capacitance 77 to 0 violations, with
+       the repair of extracted slew of ``146c400`` on the one crossbar net
+       that ``repair_design`` left), and sign-off's routing, drc, lvs,
+       slack and electrical items passed (run 017: two passes, setup -5.4
+       to +6.5 ps, hold -32.3 to +5.0 ps, 294 to 36 slew violations on
+       three crossbar nets that ``repair_design``'s Steiner estimate did
+       not see)
    * - F4
      - Repair margins stood in for correlation. Global route closed setup
        at +20.2 ps and extraction read -20.1 ps.
@@ -308,7 +316,8 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        under, M7's capacitance 59% over, on little wire); the
        global router's estimate puts the clock 120 ps late and short nets
        at twice their extracted capacitance, so its stage repairs setup
-       only; setup at sign-off is +6.5 ps at SS in run 017
+       only; setup at sign-off is +11.2 ps at SS in run 018 (+6.5 ps in
+       run 017)
    * - F5
      - A frame-static register was timed as a one-cycle path across the
        die (``u_raster/params[9]`` to a filter's ``scale``).
@@ -317,9 +326,9 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        so the multiply starts at a local register. A bench assertion
        checks that the copy equals the frame's strengths whenever a pixel
        is taken.
-     - run 017's sign-off: setup +6.5 ps at SS, worst path crossbar
-       ``pixels[249]`` to ``u_filter_1``, no ``params`` path; the
-       assertion in every bench run
+     - run 018's sign-off: setup +11.2 ps at SS, worst path crossbar
+       ``pixels[277]`` to ``u_filter_1``, no ``params`` path (run 017:
+       +6.5 ps, ``pixels[249]``); the assertion in every bench run
    * - F6
      - Clock cells sat at the die's worst drop (2.113% at a cache-tree
        buffer), over the 1.6% target.
@@ -331,8 +340,9 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        unchanged, so the crossbar keeps its tracks.
      - a layer-by-layer analysis of run 011's virus power with the new grid
        (worst clock cell 1.331% on VDD, 1.124% on VSS), then the own
-       clock-cell check of run 017 on the virus run's IR tables: 1.262%
-       on VDD, 1.156% on VSS, 0 of 4,700 clock cells over 1.6%
+       clock-cell check of run 018 on the virus run's IR tables: 1.293%
+       on VDD, 1.186% on VSS, 0 of 4,700 clock cells over 1.6% (run 017:
+       1.262% and 1.156%)
    * - F7
      - The final netlist was not proved equal to the RTL: 31 tag-store
        registers.
@@ -341,7 +351,7 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        keeps each entry's name. The walkers' unread ``line_y`` bits are
        gone.
      - ``rtl`` on the synthesized netlist (run 012), then sign-off ``rtl``
-       and ``equiv`` of runs 015 and 017, all passed
+       and ``equiv`` of runs 015, 017 and 018, all passed
    * - F8
      - Surviving mutants had no better test and no document named them.
      - medium
@@ -351,4 +361,5 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
        bit of the interpolator that is always zero) is shown equivalent in
        the bench description.
      - ``signoff run --only coverage,mutants`` on the closure RTL, and
-       run 017's sign-off: 29 of 30 and 20 of 20 mutants caught
+       the sign-off of runs 017 and 018: 29 of 30 and 20 of 20 mutants
+       caught

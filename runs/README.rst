@@ -178,3 +178,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 (router); sign-off routing 0, drc 0
      - 24,040 (final)
+   * - 018_closure_run
+     - 28bf8a0
+     - clean make signoff started from 9c1cafa, route stage on from 146c400; SIGNOFF FAIL (a stale pending row; open: clock slew at TT, 88.1 ps on 16 pins); every own check passes (skew 69.9 ps at SS)
+     - +11.2 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing 0, drc 0
+     - 23,928 (final)

@@ -10,12 +10,12 @@ on a 64-bit AXI4-Stream. Firmware loads the mesh and the frame parameters over
 AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 `fakeram_256x128` macros: eight tile banks and four mesh banks.
 
-![Routed design](runs/pictures/final_017.png)
+![Routed design](runs/pictures/final_018.png)
 
-The picture is the final database of run 017 with its signal wires (tile
+The picture is the final database of run 018 with its signal wires (tile
 banks along the north edge, mesh banks in the south-west, pins by edge),
-drawn by `make picture-final`. `make picture` draws the detail-placed
-database.
+drawn by `scripts/layout_picture.tcl`, which `make picture-final` runs.
+`make picture` draws the detail-placed database.
 
 The output is sent in vertical stripes of `STRIPE_WIDTH` pixels, each stripe
 in raster order. This is a deviation from plain raster order: the rated 1.6
@@ -25,78 +25,81 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**. The last sign-off is run 017's, a clean
-`make signoff` of `6823ed7` (runs/017_closure_run.rst): **SIGNOFF FAIL**,
-judged with run 015's pending list. Routing, drc, lvs and slack failed
-only because rows under which nothing failed any more were still listed;
-those rows are gone since, and a sign-off of those six checks on run
-017's build with the new list gave routing, drc, lvs and slack passing,
-clocks and electrical open. What still fails stands in `signoff/pending`
-with run 017's figures and causes:
+The design is **not signed off**. The last sign-off is run 018's
+(runs/018_closure_run.rst): a clean `make signoff` started from `9c1cafa`,
+whose checkout moved to `146c400` before the route stage (that commit adds
+only the ECO's slew repair, which no earlier stage reads), gave **SIGNOFF
+FAIL**. Electrical failed only because its pending row was still listed
+while slew and capacitance are clean at SS, TT and FF; that row is gone
+since, as is the row of the project's skew check, which now passes. What
+still fails stands in `signoff/pending` with run 018's figures and cause:
 
-- clocks: clock slew 94.7 ps at TT on 27 of 19,211 clock pins against 60
-  ps (BIST-tree leaves routed long in the channel between tile banks 2
-  and 6);
-- electrical: slew on three crossbar nets, 36 pins at SS up to 359.5 ps
-  against 320 ps (18 at TT and at FF), whose routed wire is longer than
-  the estimate by which the ECO's `repair_design` judges them;
-- own skew check: `core_clk` 93.5 ps at SS and 80.4 ps at TT against 80
-  ps (78.3 ps at FF passes), with trunk nets of the tile cache and mesh
-  trees routed round a bank.
+- clocks: clock slew 88.1 ps at TT on 16 of 19,211 clock pins against 60
+  ps, all on two BIST-tree leaf nets whose leaf buffer the tree builder
+  left 54 to 96 um from its registers (SS and FF pass). Three full runs
+  with a different fix each have missed it: run 015 (96.7 ps on 48 pins),
+  run 017 after the split of leaf nets across a bank (94.7 ps on 27) and
+  run 018 after the global-routing change (88.1 ps on 16). What limits it
+  is the leaf buffers' placement, which the change below addresses.
 
-Passed in run 017: lock, design, bench (16 of 16), coverage (99.7% of
+A sign-off of electrical and clocks on run 018's build with the new list
+(`signoff run --only electrical,clocks`, 21:29 UTC) gave electrical
+passing (13 of 13 items) and clocks open under its row.
+
+Passed in run 018: lock, design, bench (16 of 16), coverage (99.7% of
 lines, 98.9% of branches), mutants (29 of 30; control 20 of 20), gatesim
 (24 of 24), size, equiv, rtl, structure, crossings, placement, macros,
 grid, routing (0 violations), power, IR, drc (0 judged violations, 0
 wires missing from the GDS), lvs (0 shorts, 0 opens), corners,
-parasitics, slack (setup +6.5 ps at SS, hold +5.0 ps at FF, both modes),
-sdc, constrained, exceptions, goals; port skew 49.2 ps at SS within 50.
-Own checks: floorplan, SLVT share (18.66%), the drop at the clock cells
-(1.262%), idle power (5.93%), scan shift (40 of 40) and the four-state
-run (12 of 12) pass; skew fails as above.
+parasitics, slack (setup +11.2 ps at SS, hold +3.3 ps at FF, both modes;
+port skew 31.1 ps at SS within 50), sdc, constrained, exceptions, goals;
+electrical's slew and capacitance items. Own checks: skew (`core_clk`
+69.9 ps at SS, 60.7 ps at TT, 67.3 ps at FF), floorplan, SLVT share
+(18.70%), the drop at the clock cells (1.293%), idle power (5.96%), scan
+shift (40 of 40) and the four-state run (12 of 12) pass.
 
-Runs 011, 013, 014, 015 and 017 are the full runs of the closure. Since run 017, not yet in a full run: global routing keeps 0.1 of
-M6's capacity instead of 0.25 (`ac0b185`), which in a global-route trial
-on run 017's own clock tree database took the detoured trunk nets
-straight over the bank and cut the stage's slew repairs from 256 to 75;
-and the ECO balances `core_clk` skew by threshold-voltage flavour changes
-of the tree's buffers at both corners (`862f9bb`), which took run 015's
-routed tree from 96.6 to 72.4 ps at SS and from 87.4 to 68.9 ps at FF in
-a trial. A repair of the extracted slew in the ECO is not written yet.
+Runs 011, 013, 014, 015, 017 and 018 are the full runs of the closure. Since
+run 018, not yet in a full run: the clock tree stage moves a leaf buffer
+that drives only clock pins and lies over 20 um from their centre to that
+centre (`9c6071e`). In a trial of the stage on run 018's placement it
+moved six BIST-tree leaf buffers, the two failing nets' among them, and the
+clock pins over 60 ps at TT on the placement estimate fell from 26 to 1
+(runs/018_closure_run.rst).
 
 ## Targets and results
 
-The figures come from run 017 (runs/017_closure_run.rst): a clean `make
-signoff` of `6823ed7`, own-check figures from `scripts/signoff.sh` in the
-same run. Earlier runs' figures are in their records.
+The figures come from run 018 (runs/018_closure_run.rst): a clean `make
+signoff` started from `9c1cafa`, with the route stage, views and sign-off
+from `146c400`, own-check figures from `scripts/signoff.sh` in the same
+run. Earlier runs' figures are in their records.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 017 sign-off, bench |
-| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 (sheared frame 1.8889) | met | run 017 sign-off, bench |
-| Bench runs on the RTL | all pass | 16 of 16 items | met | run 017 sign-off |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 017 sign-off |
-| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 017 sign-off |
-| Mutants (all, control) | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | met | run 017 sign-off |
-| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,448 at synthesis; 160,230 logic cells, buffers and ties aside; 184,525 final | met | run 017 |
-| Standard-cell area | planned 12,000 um2 | 24,040 um2 final | over the plan | run 017 |
-| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 54.0% at the floorplan, 57.8% placed | met | run 017 |
-| Setup, extracted, OCV, uncertainty | 0 | func: +6.5 ps SS, +190.7 ps TT, +236.0 ps FF; shift: +5,071.9 ps SS | met | run 017 |
-| Hold, extracted | 0 | func and shift: +9.0 ps SS, +8.5 ps TT, +5.0 ps FF | met | run 017 |
-| Slew, capacitance, port buffers | clean | slew: 36 pins over 320 ps at SS (up to 359.5 ps), 18 at TT, 18 at FF, on three crossbar nets; capacitance and port buffers clean | missed | run 017 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 93.5 ps SS, 80.4 ps TT, 78.3 ps FF; `cfg_clk` 30.6, 23.8, 22.3 ps | missed on `core_clk` at SS and TT | run 017 |
-| Port skew (sign-off) | 50 ps | `core_clk` 49.2 ps SS, 42.1 ps TT, 38.9 ps FF | met | run 017 |
-| Clock slew (sign-off) | 60 ps at TT | 94.7 ps on 27 of 19,211 clock pins at TT | missed | run 017 |
-| SLVT share of cells (own check) | at most 28% | 18.66% of 184,525 | met | run 017 |
-| Power, `virus` run, typical | reported | 98.30 mW | reported | run 017 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.262% VDD (8.83 mV), 1.156% VSS | met | run 017 |
-| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.262% VDD, 1.156% VSS at `clkbuf_3_4_0_mesh_clk`; 0 of 4,700 clock cells over | met | run 017 |
-| Idle standard-cell power (own check) | at most 15% of full load | 2.928 mW idle against 49.378 mW `fisheye`, 5.93%, typical, extracted | met | run 017 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 017 |
-| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 017 |
-| Routing, DRC, LVS, antennas | clean | routing 0 violations, 0 opens, 0 shorts; DRC 0 judged violations in the 157 of 782 windows that the deck ran on (122,665 markers in 18 rules that stock blocks break too, not judged), 0 wires missing from the GDS; LVS 0 shorts, 0 opens (no device extraction: the kit has no LVS deck); no antenna rules | met | run 017 |
-| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 017 |
-| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items; outputs, clocks, resets and macro inputs proved, no difference in 64 random runs | met | run 017 |
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 018 sign-off, bench |
+| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 (sheared frame 1.8889) | met | run 018 sign-off, bench |
+| Bench runs on the RTL | all pass | 16 of 16 items | met | run 018 sign-off |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 018 sign-off |
+| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 018 sign-off |
+| Mutants (all, control) | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | met | run 018 sign-off |
+| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,448 at synthesis; 160,230 logic cells, buffers and ties aside; 183,675 final | met | run 018 |
+| Standard-cell area | planned 12,000 um2 | 23,928 um2 final | over the plan | run 018 |
+| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 54.0% at the floorplan, 57.6% placed | met | run 018 |
+| Setup, extracted, OCV, uncertainty | 0 | func: +11.2 ps SS, +215.5 ps TT, +257.6 ps FF; shift: +5,075.0 ps SS | met | run 018 |
+| Hold, extracted | 0 | func and shift: +7.4 ps SS, +9.5 ps TT, +3.3 ps FF | met | run 018 |
+| Slew, capacitance, port buffers | clean | 0 pins over at SS, TT and FF (worst slew 301.9 ps at SS against 320 ps); capacitance and port buffers clean | met | run 018 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 69.9 ps SS, 60.7 ps TT, 67.3 ps FF; `cfg_clk` 30.4, 24.7, 21.3 ps | met | run 018 |
+| Port skew (sign-off) | 50 ps | `core_clk` 31.1 ps SS, 27.2 ps TT, 26.5 ps FF | met | run 018 |
+| Clock slew (sign-off) | 60 ps at TT | 88.1 ps on 16 of 19,211 clock pins at TT, on two BIST-tree leaf nets | missed | run 018 |
+| SLVT share of cells (own check) | at most 28% | 18.70% of 183,675 | met | run 018 |
+| Power, `virus` run, typical | reported | 98.06 mW | reported | run 018 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.293% VDD (9.05 mV), 1.186% VSS | met | run 018 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.293% VDD, 1.186% VSS at `clkbuf_3_4_0_mesh_clk`; 0 of 4,700 clock cells over | met | run 018 |
+| Idle standard-cell power (own check) | at most 15% of full load | 2.929 mW idle against 49.128 mW `fisheye`, 5.96%, typical, extracted | met | run 018 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 018 |
+| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 018 |
+| Routing, DRC, LVS, antennas | clean | routing 0 violations, 0 opens, 0 shorts; DRC 0 judged violations in the 157 of 782 windows that the deck ran on (119,740 markers in 17 rules that stock blocks break too, not judged), 0 wires missing from the GDS; LVS 0 shorts, 0 opens (no device extraction: the kit has no LVS deck); no antenna rules | met | run 018 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 018 |
+| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items; outputs, clocks, resets and macro inputs proved, no difference in 64 random runs | met | run 018 |
 
 The cell count is three and a half times the plan's first estimate; the
 planned size is now 175,000 cells, from the first full synthesis. At the
@@ -165,10 +168,10 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `862f9bb`, with an empty HOME, it passed all four steps in
-26 minutes (`.ci/run`, beside run 017's own checks and a one-thread probe).
-The commits after `862f9bb` change only documents, records and the pending
-list.
+clone of commit `9c6071e`, with an empty HOME, it passed all four steps in
+34 minutes (`.ci/run`, beside run 018's own checks and a sign-off of two
+checks). The commits after `9c6071e` change only documents, records, the
+pending list and the sign-off figures.
 
 ## Flow and sign-off
 
@@ -181,9 +184,13 @@ The flow runs on fourteen threads, fixed, so that a rerun repeats exactly.
 The route stage ends with an ECO in its own session (`flow/eco_route.tcl`):
 the routed design is extracted, `core_clk` skew is balanced by
 threshold-voltage flavour changes of the tree's buffers at both corners
-(`flow/eco_skew.tcl`, since `862f9bb`, not yet in a full run), slew, setup
-and hold are repaired on those parasitics with the merged constraints of both modes, only new and resized
-cells are legalized, and the router runs again on the nets that changed;
+(`flow/eco_skew.tcl`, since `862f9bb`; in run 018 from 79.8 to 69.9 ps
+at the slow corner), slew, setup and hold are repaired on those parasitics
+with the merged constraints of both modes, what `repair_design` leaves of
+the slew and capacitance violations is repaired on the extraction by
+driver sizing or, where sizing cannot, by a buffer that takes over the far
+group of loads (`flow/eco_slew.tcl`, since `146c400`; in run 018 one
+crossbar net of 30 loads), only new and resized cells are legalized, and the router runs again on the nets that changed;
 a second pass repeats this on a new extraction while anything fails.
 Extraction runs in a session of its own on a copy of the database
 (`flow/eco_extract.tcl`), because extract_parasitics drops the router's
@@ -196,15 +203,17 @@ database and writes the failure to `build/flow/reports/eco_failed`.
 Global placement keeps the crossbar out of half the sites below tile
 banks 5 and 2 (`flow/crossbar_spread.tcl`), where run 014's router
 stalled. Global routing keeps 0.1 of M6's capacity in hand instead of the
-platform's 0.25 (`flow/fastroute.tcl`, since `ac0b185`, not yet in a
-full run), because M6 is the only horizontal layer over the banks. The global-route stage repairs setup only: its parasitic
+platform's 0.25 (`flow/fastroute.tcl`, since `ac0b185`, first in run
+018), because M6 is the only horizontal layer over the banks. The global-route stage repairs setup only: its parasitic
 estimate puts the clock arrivals about 120 ps late and short nets at
 twice their extracted capacitance (run 015), so hold is left as the clock
 tree stage repaired it and is repaired again in the ECO.
 
 The clock tree stage estimates clock wires at the resistance and
 capacitance that extraction gave run 011's routed trunk (17.8 ohm/um,
-0.117 fF/um), and balances the trees on that estimate.
+0.117 fF/um), and balances the trees on that estimate. Since `9c6071e`
+(not yet in a full run) it first moves a leaf buffer that drives only
+clock pins and lies over 20 um from their centre to that centre.
 
 `make signoff` builds all of them from a clean checkout, then runs
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
@@ -229,7 +238,11 @@ other work. Run 017, a clean `make signoff` of `6823ed7`, took 4 h 19 min
 on fourteen threads: synthesis to detailed placement 18 minutes, clock
 tree 12, global route 15, route stage 2 h 4 min (detailed route 34
 minutes, the ECO's two passes the rest), finishing and views 20, the
-sign-off run 40 and the own checks 28. `scripts/fit_layer_rc.py` fits per-layer wire values to a
+sign-off run 40 and the own checks 28. Run 018 took 4 h 15 min: synthesis to
+detailed placement 19 minutes, clock tree 12, global route 9, route stage
+1 h 44 min (detailed route 60 minutes with trials beside it, the ECO's
+one pass 42), finishing and views 25, the sign-off run 47 and the own
+checks 35. `scripts/fit_layer_rc.py` fits per-layer wire values to a
 routed run's extraction; it is an analysis script, not a flow step (run
 015's record gives its fit).
 
