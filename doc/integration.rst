@@ -32,27 +32,27 @@ The block's trees add the insertion delays below. Earliest and latest are
 the minimum and maximum clock tree path arcs of the timing model of each
 corner (rise and fall). The skew is our own check over every register and
 macro clock pin, from the extracted final database with the block's
-derates. All figures are from run 011.
+derates. All figures are from run 018.
 
 ============  ======  ==============  ==============  ============
 Clock         Corner  Earliest (ps)   Latest (ps)     Skew (ps)
 ============  ======  ==============  ==============  ============
-``core_clk``  SS      397 to 403      574 to 629      172.5
-``core_clk``  TT      297 to 306      426 to 452      126.8
-``core_clk``  FF      237 to 247      347 to 364      108.2
-``cfg_clk``   SS      477 to 540      521 to 601      33.0
-``cfg_clk``   TT      359 to 384      394 to 422      27.3
-``cfg_clk``   FF      289 to 300      319 to 332      24.0
+``core_clk``  SS      393 to 413      473 to 504      69.9
+``core_clk``  TT      293 to 306      360 to 392      60.7
+``core_clk``  FF      235 to 245      306 to 332      67.3
+``cfg_clk``   SS      457 to 518      497 to 562      30.4
+``cfg_clk``   TT      343 to 369      374 to 402      24.7
+``cfg_clk``   FF      277 to 289      303 to 316      21.3
 ============  ======  ==============  ==============  ============
 
-The specification allows 80 ps of skew per clock, so ``core_clk`` misses it
-at every corner. Sign-off's port skew check read 57.1 ps on ``core_clk`` at
-SS, against its limit of 50 ps (run 011).
+The specification allows 80 ps of skew per clock, which both clocks meet
+at every corner. Sign-off's port skew check read 31.1 ps on ``core_clk`` at
+SS, against its limit of 50 ps (run 018).
 
 The chip analysis takes these delays from the timing models. Note that our
-own check reads the ``core_clk`` latencies at SS as 505.2 to 677.7 ps, with
-the late derate, and the model's arcs do not match them even with the
-derate taken out. We have not yet traced the difference, so the chip's
+own check reads the ``core_clk`` latencies at SS as 496.1 to 566.0 ps, with
+the late derate (run 018; 505.2 to 677.7 ps in run 011), and the model's
+arcs do not match them even with the derate taken out. We have not yet traced the difference, so the chip's
 clock balancing should not rest on either figure alone before the release
 run.
 
@@ -70,9 +70,10 @@ given in the interface description, section "Resets".
 
 The functional SDC bounds each reset pin's path to its synchronizer to 1 ns,
 without clock latency, and sets no hold check on it. The shift mode times
-the reset pins against the shift clock, and there run 011 missed hold by
-46.9 ps at SS into the first synchronizer stages. The flow at the head
-repairs that hold, which no full run has confirmed yet.
+the reset pins against the shift clock. Run 011 missed hold there by 46.9
+ps at SS into the first synchronizer stages; the flow repairs it since, and
+in run 018 hold in the shift mode is met on every path (+7.4 ps at SS,
++3.3 ps at FF).
 
 The NoC bridge on the AXI4 read port must be reset with ``core_rst_n``. A core
 reset abandons every outstanding read, and data of a burst issued before the
@@ -160,18 +161,17 @@ Each budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The AXI4-Lite port is timed against ``cfg_clk`` at the
 block pins, so the chip must time its side against the same divided clock.
 
-The block is not signed off, and its timing is open in three places (run
-011, extracted, with OCV):
+The block is not signed off. Its timing is met in both modes, and one
+clock check is open (run 018, extracted, with OCV):
 
 ==========================  ============================================
 Check                       Result
 ==========================  ============================================
-setup, functional mode      -20.1 ps at SS (11 endpoints), +150.1 ps at
-                            TT, +210.1 ps at FF
-hold, functional mode       +21.6 ps at SS, +4.3 ps at TT, -8.3 ps at FF
-                            (29 endpoints)
-hold, shift mode            -46.9 ps at SS on the reset pins and
-                            ``s_axil_*``
+setup, functional mode      +11.2 ps at SS, +215.5 ps at TT, +257.6 ps
+                            at FF
+hold, both modes            +7.4 ps at SS, +9.5 ps at TT, +3.3 ps at FF
+clock slew at TT            88.1 ps against 60 ps on 16 registers of the
+                            BIST, on two leaf nets (open)
 ==========================  ============================================
 
 Power and IR drop
@@ -200,37 +200,39 @@ them. The block's share is 3% on VDD and on VSS at 1.25 times its power-virus
 power, from the bumps to every cell, and 2% at its clock buffers and clock
 gates. A static drop is linear in the current, so the figures at 1.25 times
 are the sign-off figures at the workload's power times 1.25. The block uses
-this much of its share (run 011):
+this much of its share (run 018):
 
 =====  ===============  ===============  ====================  =============
 Net    Worst cell at    Worst cell at    Worst clock cell at   Clock cells
        workload power   1.25 times       1.25 times            over 2%
 =====  ===============  ===============  ====================  =============
-VDD    14.8 mV (2.11%)  18.5 mV (2.64%)  18.5 mV (2.64%)       71 of 5,242
-VSS    13.1 mV (1.87%)  16.4 mV (2.34%)  16.4 mV (2.34%)       44 of 5,242
+VDD    9.05 mV (1.29%)  11.3 mV (1.62%)  11.3 mV (1.62%)       0 of 4,700
+VSS    8.30 mV (1.19%)  10.4 mV (1.48%)  10.4 mV (1.48%)       0 of 4,700
 =====  ===============  ===============  ====================  =============
 
-The block therefore stays within its 3% on both nets and exceeds its 2% at
-the clock cells. The worst clock buffers lie in the channels of the tile
-bank row (VDD) and beside the mesh banks (VSS). The four clock gates in the
-gate group at the die centre see at most 1.25% (VDD) and 1.54% (VSS) at 1.25
-times. The chip must keep its own drop, from the supply to the bumps, within
+The block therefore stays within its 3% on both nets and within its 2% at
+the clock cells. The worst cell of both nets lies beside mesh bank 2, a
+clock buffer of the mesh tree (``clkbuf_3_4_0_mesh_clk``). The four clock
+gates in the gate group at the die centre see at most 0.41% (VDD) and
+0.58% (VSS) at 1.25 times. The chip must keep its own drop, from the supply to the bumps, within
 its total budget less the block's figures. The maps are listed under
 "Hand-off views".
 
 ============  ==========  ========================================
 Workload      Power       Content
 ============  ==========  ========================================
-``virus``     99.49 mW    macros 48.05 (assumed), clock 23.37,
-                          sequential 21.80, combinational 6.27,
-                          leakage 0.50
-``fisheye``   62.55 mW    standard cells only
-idle          4.09 mW     standard cells only, 6.54% of
+``virus``     98.06 mW    macros 48.06 (assumed), clock 21.78,
+                          sequential 21.83, combinational 5.91,
+                          leakage 0.49
+``fisheye``   49.13 mW    standard cells only
+idle          2.93 mW     standard cells only, 5.96% of
                           ``fisheye``
 ============  ==========  ========================================
 
-The figures are from run 011, at the typical corner (0.7 V) on the
-extracted final netlist. The virus run keeps all eight tile banks busy every
+The figures are from run 018, at the typical corner (0.7 V) on the
+extracted final netlist; the ``virus`` groups add up the sign-off power
+run's table per instance (clock: the tree's buffers, dummy loads and
+gates). The virus run keeps all eight tile banks busy every
 cycle with random pixels and continuous fills. The ``fisheye`` and idle
 figures leave the SRAMs out, because the SRAMs have no power model.
 
@@ -255,9 +257,9 @@ Pin                     Use
 ======================  ===================================================
 
 Each chain holds flip-flops of one clock domain only. Chains 0 to 14 hold
-the ``core_clk`` flip-flops, 1,226 each (1,227 on chain 14), and chain 15
-holds the 760 ``cfg_clk`` flip-flops (run 011). The longest chain sets the
-shift time, about 12.3 us a load at 100 MHz. Shift runs on both clock pins.
+the ``core_clk`` flip-flops, 1,230 or 1,231 each, and chain 15 holds the
+760 ``cfg_clk`` flip-flops (run 018). The longest chain sets the shift
+time, about 12.3 us a load at 100 MHz. Shift runs on both clock pins.
 In test mode the memory test is started and observed by the scan patterns.
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0, and
 ``scan_out`` is then low.
@@ -283,13 +285,12 @@ Known limits:
 
 - The output is sent in stripes, and the rated 1.6 pixels per cycle holds
   for stripes of up to 128 pixels only.
-- Open sign-off items of run 011: 159,940 logic cells against 150,000, 31
-  registers of the tag store without a partner in the RTL, the timing above,
-  153 pins over the 320 ps slew limit at SS in the crossbar, port skew and
-  one clock pin over the clock slew limit at TT.
-- Two flow changes after run 011 (clock tree balance, reset-pin hold) have
-  not been through a full run. The release run will renew every figure in
-  these notes.
+- Open sign-off item of run 018: 16 BIST registers over the clock slew
+  limit at TT (88.1 ps against 60), on two leaf nets whose leaf buffers lie
+  far from them. A flow change that moves such buffers (a trial of the
+  clock tree stage) has not been through a full run.
+- The release run will renew every figure in these notes. The view counts
+  and the IR pictures below are still those of run 011.
 
 Hand-off views
 --------------
