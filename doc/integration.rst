@@ -290,7 +290,7 @@ Known limits:
   far from them. A flow change that moves such buffers (a trial of the
   clock tree stage) has not been through a full run.
 - The release run will renew every figure in these notes. The view counts
-  and the IR pictures below are still those of run 011.
+  below are still those of run 011.
 
 Hand-off views
 --------------
@@ -338,8 +338,8 @@ File                            Corner or mode  Holds, and leaves out
                                                 drop in the clock-gate region
 ==============================  ==============  ===================================================
 
-The pictures of run 011 at the workload's power are ``runs/pictures/ir_vdd.png``
-and ``runs/pictures/ir_vss.png``.
+The pictures of run 018 at the workload's power are ``runs/pictures/ir_vdd.png``
+and ``runs/pictures/ir_vss.png``, drawn by ``scripts/ir_maps.py``.
 
 The abstract covers every layer from M1 to M9 over the whole outline and
 leaves only the pin shapes open. The signal pins lie on M4 to M7 at the
