@@ -32,7 +32,7 @@ only the ECO's slew repair, which no earlier stage reads), gave **SIGNOFF
 FAIL**. Electrical failed only because its pending row was still listed
 while slew and capacitance are clean at SS, TT and FF; that row is gone
 since, as is the row of the project's skew check, which now passes. What
-still fails stands in `signoff/pending` with run 018's figures and cause:
+still failed in run 018:
 
 - clocks: clock slew 88.1 ps at TT on 16 of 19,211 clock pins against 60
   ps, all on two BIST-tree leaf nets whose leaf buffer the tree builder
@@ -41,6 +41,11 @@ still fails stands in `signoff/pending` with run 018's figures and cause:
   run 017 after the split of leaf nets across a bank (94.7 ps on 27) and
   run 018 after the global-routing change (88.1 ps on 16). What limits it
   is the leaf buffers' placement, which the change below addresses.
+
+Its pending row was removed at `93b1866` so that run 019, the clean `make
+signoff` of that commit that judges the change below, passes only if the
+clock slew does; until run 019 is recorded here, the clock slew stands as
+missed by run 018's figures.
 
 A sign-off of electrical and clocks on run 018's build with the new list
 (`signoff run --only electrical,clocks`, 21:29 UTC) gave electrical
