@@ -241,8 +241,10 @@ runs/015_closure_run.rst). Run 017, a clean ``make signoff`` of
 (runs/017_closure_run.rst). Run 018, a clean ``make signoff`` started from
 ``9c1cafa`` whose checkout moved to ``146c400`` before the route stage,
 gave SIGNOFF FAIL on a stale pending row and the clock slew at TT, with
-every other check and every own check passing (runs/018_closure_run.rst);
-the rows name its figures.
+every other check and every own check passing (runs/018_closure_run.rst).
+Run 019, a clean ``make signoff`` of ``93b1866`` with an empty pending
+list, gave SIGNOFF PASS with every own check passing
+(runs/019_closure_run.rst); the rows name its figures.
 
 .. list-table::
    :header-rows: 1
@@ -273,19 +275,21 @@ the rows name its figures.
        extracted latency with a standard deviation of 9.7 ps. Leaves are
        padded to a 30 ps window, and a tree whose tail ends after every
        other tree loses chain buffers.
-     - run 018: skew 69.9 ps at SS, 60.7 ps at TT, 67.3 ps at FF
-       extracted (limit 80), port skew 31.1 ps at SS, 8,006 hold buffers at
-       the clock tree and 182 in the ECO (run 017: 93.5, 80.4 and 78.3 ps,
-       49.2 ps, 8,006 and 673; run 011: 172.5 ps at SS, 57.1 ps, 11,500),
+     - run 019: skew 67.7 ps at SS, 59.8 ps at TT, 69.1 ps at FF
+       extracted (limit 80), port skew 30.6 ps at SS, clock slew 34.7 ps at
+       TT with no pin over 60, 7,973 hold buffers at the clock tree and 227
+       in the ECO (run 018: 69.9, 60.7 and 67.3 ps, 31.1 ps, 88.1 ps on 16
+       pins, 8,006 and 182; run 017: 93.5, 80.4 and 78.3 ps, 49.2 ps,
+       8,006 and 673; run 011: 172.5 ps at SS, 57.1 ps, 11,500),
        with 0.1 on M6 in global routing (``ac0b185``), which takes the
        trunk nets over the banks, and the ECO's skew balance by
        threshold-voltage flavours (``862f9bb``: 79.8 to 69.9 ps at the slow
        corner). Run 015's table of estimate against extraction (standard
-       deviation 14.2 ps) gave the cause. Open: the clock slew at TT on two
-       BIST-tree leaf nets (88.1 ps on 16 pins), whose leaf buffers the
-       builder left 54 to 96 um from their registers; the clock tree stage
-       moves such buffers since ``9c6071e`` (a stage trial, not yet in a
-       full run)
+       deviation 14.2 ps) gave the cause. The clock slew at TT, open in
+       runs 015, 017 and 018 on BIST-tree leaf nets whose leaf buffers the
+       builder left 54 to 96 um from their registers, passes since the
+       clock tree stage moves such buffers to their pins (``9c6071e``,
+       first in run 019)
    * - F3
      - No working ECO on the routed database. In a new session the router
        routed every net again.
@@ -294,11 +298,12 @@ the rows name its figures.
        routing: extraction, slew, setup and hold repair on the extracted
        parasitics, legalization of changed cells only, and an incremental
        route.
-     - run 018: the ECO's figures in one pass (setup +4.2 to +11.2 ps,
-       hold -29.5 to +3.4 ps, slew or capacitance 77 to 0 violations, with
-       the repair of extracted slew of ``146c400`` on the one crossbar net
-       that ``repair_design`` left), and sign-off's routing, drc, lvs,
-       slack and electrical items passed (run 017: two passes, setup -5.4
+     - run 019: the ECO's figures in two passes (setup +9.7 to +6.2 ps,
+       hold -34.3 to +3.9 ps, slew or capacitance 75 to 0 violations, with
+       three drivers sized up by the repair of extracted slew; skew 77.2
+       to 69.1 ps), and sign-off's routing, drc, lvs, slack and electrical
+       items passed (run 018: one pass, setup +4.2 to +11.2 ps, hold -29.5
+       to +3.4 ps, 77 to 0, a crossbar net split; run 017: two passes, setup -5.4
        to +6.5 ps, hold -32.3 to +5.0 ps, 294 to 36 slew violations on
        three crossbar nets that ``repair_design``'s Steiner estimate did
        not see)
@@ -316,8 +321,8 @@ the rows name its figures.
        under, M7's capacitance 59% over, on little wire); the
        global router's estimate puts the clock 120 ps late and short nets
        at twice their extracted capacitance, so its stage repairs setup
-       only; setup at sign-off is +11.2 ps at SS in run 018 (+6.5 ps in
-       run 017)
+       only; setup at sign-off is +6.2 ps at SS in run 019 (+11.2 ps in
+       run 018, +6.5 ps in run 017)
    * - F5
      - A frame-static register was timed as a one-cycle path across the
        die (``u_raster/params[9]`` to a filter's ``scale``).
@@ -326,9 +331,10 @@ the rows name its figures.
        so the multiply starts at a local register. A bench assertion
        checks that the copy equals the frame's strengths whenever a pixel
        is taken.
-     - run 018's sign-off: setup +11.2 ps at SS, worst path crossbar
-       ``pixels[277]`` to ``u_filter_1``, no ``params`` path (run 017:
-       +6.5 ps, ``pixels[249]``); the assertion in every bench run
+     - run 019's sign-off: setup +6.2 ps at SS, worst path crossbar
+       ``pixels[279]`` to ``u_filter_1``, no ``params`` path (run 018:
+       +11.2 ps, ``pixels[277]``; run 017: +6.5 ps, ``pixels[249]``); the
+       assertion in every bench run
    * - F6
      - Clock cells sat at the die's worst drop (2.113% at a cache-tree
        buffer), over the 1.6% target.
@@ -340,9 +346,9 @@ the rows name its figures.
        unchanged, so the crossbar keeps its tracks.
      - a layer-by-layer analysis of run 011's virus power with the new grid
        (worst clock cell 1.331% on VDD, 1.124% on VSS), then the own
-       clock-cell check of run 018 on the virus run's IR tables: 1.293%
-       on VDD, 1.186% on VSS, 0 of 4,700 clock cells over 1.6% (run 017:
-       1.262% and 1.156%)
+       clock-cell check of run 019 on the virus run's IR tables: 1.288%
+       on VDD, 1.182% on VSS, 0 of 4,704 clock cells over 1.6% (run 018:
+       1.293% and 1.186%; run 017: 1.262% and 1.156%)
    * - F7
      - The final netlist was not proved equal to the RTL: 31 tag-store
        registers.
@@ -351,7 +357,7 @@ the rows name its figures.
        keeps each entry's name. The walkers' unread ``line_y`` bits are
        gone.
      - ``rtl`` on the synthesized netlist (run 012), then sign-off ``rtl``
-       and ``equiv`` of runs 015, 017 and 018, all passed
+       and ``equiv`` of runs 015, 017, 018 and 019, all passed
    * - F8
      - Surviving mutants had no better test and no document named them.
      - medium
@@ -361,5 +367,5 @@ the rows name its figures.
        bit of the interpolator that is always zero) is shown equivalent in
        the bench description.
      - ``signoff run --only coverage,mutants`` on the closure RTL, and
-       the sign-off of runs 017 and 018: 29 of 30 and 20 of 20 mutants
-       caught
+       the sign-off of runs 017, 018 and 019: 29 of 30 and 20 of 20
+       mutants caught

@@ -32,29 +32,30 @@ The block's trees add the insertion delays below. Earliest and latest are
 the minimum and maximum clock tree path arcs of the timing model of each
 corner (rise and fall). The skew is our own check over every register and
 macro clock pin, from the extracted final database with the block's
-derates. All figures are from run 018.
+derates. All figures are from run 019.
 
 ============  ======  ==============  ==============  ============
 Clock         Corner  Earliest (ps)   Latest (ps)     Skew (ps)
 ============  ======  ==============  ==============  ============
-``core_clk``  SS      393 to 413      473 to 504      69.9
-``core_clk``  TT      293 to 306      360 to 392      60.7
-``core_clk``  FF      235 to 245      306 to 332      67.3
-``cfg_clk``   SS      457 to 518      497 to 562      30.4
-``cfg_clk``   TT      343 to 369      374 to 402      24.7
-``cfg_clk``   FF      277 to 289      303 to 316      21.3
+``core_clk``  SS      390 to 409      467 to 501      67.7
+``core_clk``  TT      290 to 303      356 to 391      59.8
+``core_clk``  FF      233 to 243      306 to 331      69.1
+``cfg_clk``   SS      457 to 518      498 to 563      32.3
+``cfg_clk``   TT      343 to 369      375 to 403      25.6
+``cfg_clk``   FF      277 to 288      304 to 317      22.9
 ============  ======  ==============  ==============  ============
 
 The specification allows 80 ps of skew per clock, which both clocks meet
-at every corner. Sign-off's port skew check read 31.1 ps on ``core_clk`` at
-SS, against its limit of 50 ps (run 018).
+at every corner. Sign-off's port skew check read 30.6 ps on ``core_clk`` at
+SS, against its limit of 50 ps, and its clock slew check 34.7 ps at TT
+against 60 ps (run 019).
 
 The chip analysis takes these delays from the timing models. Note that our
-own check reads the ``core_clk`` latencies at SS as 496.1 to 566.0 ps, with
-the late derate (run 018; 505.2 to 677.7 ps in run 011), and the model's
-arcs do not match them even with the derate taken out. We have not yet traced the difference, so the chip's
-clock balancing should not rest on either figure alone before the release
-run.
+own check reads the ``core_clk`` latencies at SS as 492.0 to 559.7 ps, with
+the late derate (run 019; 505.2 to 677.7 ps in run 011), and the model's
+arcs do not match them even with the derate taken out. We have not traced
+the difference, so the chip's clock balancing should allow for the spread
+between the two figures rather than rest on either alone.
 
 Resets
 ------
@@ -72,8 +73,8 @@ The functional SDC bounds each reset pin's path to its synchronizer to 1 ns,
 without clock latency, and sets no hold check on it. The shift mode times
 the reset pins against the shift clock. Run 011 missed hold there by 46.9
 ps at SS into the first synchronizer stages; the flow repairs it since, and
-in run 018 hold in the shift mode is met on every path (+7.4 ps at SS,
-+3.3 ps at FF).
+in run 019 hold in the shift mode is met on every path (+6.2 ps at SS,
++5.1 ps at FF).
 
 The NoC bridge on the AXI4 read port must be reset with ``core_rst_n``. A core
 reset abandons every outstanding read, and data of a burst issued before the
@@ -125,7 +126,7 @@ Pins
 ----
 
 The outline is 331.29 x 220.86 um. Every signal pin is a 0.4 um deep shape
-on the edge of its interface, as the abstract of run 011 has them.
+on the edge of its interface, as the abstract of run 019 has them.
 
 =====  ============================================  ======  ==========
 Edge   Pins                                          Count   Layers
@@ -161,17 +162,16 @@ Each budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The AXI4-Lite port is timed against ``cfg_clk`` at the
 block pins, so the chip must time its side against the same divided clock.
 
-The block is not signed off. Its timing is met in both modes, and one
-clock check is open (run 018, extracted, with OCV):
+The block is signed off (run 019, SIGNOFF PASS). Its timing is met in
+both modes (extracted, with OCV):
 
 ==========================  ============================================
 Check                       Result
 ==========================  ============================================
-setup, functional mode      +11.2 ps at SS, +215.5 ps at TT, +257.6 ps
+setup, functional mode      +6.2 ps at SS, +215.1 ps at TT, +257.2 ps
                             at FF
-hold, both modes            +7.4 ps at SS, +9.5 ps at TT, +3.3 ps at FF
-clock slew at TT            88.1 ps against 60 ps on 16 registers of the
-                            BIST, on two leaf nets (open)
+hold, both modes            +6.2 ps at SS, +10.2 ps at TT, +5.1 ps at FF
+clock slew at TT            34.7 ps against 60 ps, no clock pin over
 ==========================  ============================================
 
 Power and IR drop
@@ -200,39 +200,40 @@ them. The block's share is 3% on VDD and on VSS at 1.25 times its power-virus
 power, from the bumps to every cell, and 2% at its clock buffers and clock
 gates. A static drop is linear in the current, so the figures at 1.25 times
 are the sign-off figures at the workload's power times 1.25. The block uses
-this much of its share (run 018):
+this much of its share (run 019):
 
 =====  ===============  ===============  ====================  =============
 Net    Worst cell at    Worst cell at    Worst clock cell at   Clock cells
        workload power   1.25 times       1.25 times            over 2%
 =====  ===============  ===============  ====================  =============
-VDD    9.05 mV (1.29%)  11.3 mV (1.62%)  11.3 mV (1.62%)       0 of 4,700
-VSS    8.30 mV (1.19%)  10.4 mV (1.48%)  10.4 mV (1.48%)       0 of 4,700
+VDD    9.02 mV (1.29%)  11.3 mV (1.61%)  11.3 mV (1.61%)       0 of 4,704
+VSS    8.27 mV (1.18%)  10.3 mV (1.48%)  10.3 mV (1.48%)       0 of 4,704
 =====  ===============  ===============  ====================  =============
 
 The block therefore stays within its 3% on both nets and within its 2% at
 the clock cells. The worst cell of both nets lies beside mesh bank 2, a
 clock buffer of the mesh tree (``clkbuf_3_4_0_mesh_clk``). The four clock
-gates in the gate group at the die centre see at most 0.41% (VDD) and
-0.58% (VSS) at 1.25 times. The chip must keep its own drop, from the supply to the bumps, within
+gates in the gate group at the die centre see at most 0.40% (VDD) and
+0.57% (VSS) at 1.25 times. The chip must keep its own drop, from the supply to the bumps, within
 its total budget less the block's figures. The maps are listed under
 "Hand-off views".
 
 ============  ==========  ========================================
 Workload      Power       Content
 ============  ==========  ========================================
-``virus``     98.06 mW    macros 48.06 (assumed), clock 21.78,
-                          sequential 21.83, combinational 5.91,
-                          leakage 0.49
+``virus``     98.06 mW    macros 48.06 (assumed), clock 21.83,
+                          sequential 21.88, combinational 6.30;
+                          leakage 0.49 of the total
 ``fisheye``   49.13 mW    standard cells only
 idle          2.93 mW     standard cells only, 5.96% of
                           ``fisheye``
 ============  ==========  ========================================
 
-The figures are from run 018, at the typical corner (0.7 V) on the
-extracted final netlist; the ``virus`` groups add up the sign-off power
-run's table per instance (clock: the tree's buffers, dummy loads and
-gates). The virus run keeps all eight tile banks busy every
+The figures are from run 019, at the typical corner (0.7 V) on the
+extracted final netlist; the ``virus`` groups are the sign-off power
+run's own groups (macro, clock, sequential and combinational, each with
+its leakage), and ``fisheye`` and idle come from the project's idle-power
+check in the same run. The virus run keeps all eight tile banks busy every
 cycle with random pixels and continuous fills. The ``fisheye`` and idle
 figures leave the SRAMs out, because the SRAMs have no power model.
 
@@ -258,7 +259,7 @@ Pin                     Use
 
 Each chain holds flip-flops of one clock domain only. Chains 0 to 14 hold
 the ``core_clk`` flip-flops, 1,230 or 1,231 each, and chain 15 holds the
-760 ``cfg_clk`` flip-flops (run 018). The longest chain sets the shift
+760 ``cfg_clk`` flip-flops (run 019). The longest chain sets the shift
 time, about 12.3 us a load at 100 MHz. Shift runs on both clock pins.
 In test mode the memory test is started and observed by the scan patterns.
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0, and
@@ -285,12 +286,6 @@ Known limits:
 
 - The output is sent in stripes, and the rated 1.6 pixels per cycle holds
   for stripes of up to 128 pixels only.
-- Open sign-off item of run 018: 16 BIST registers over the clock slew
-  limit at TT (88.1 ps against 60), on two leaf nets whose leaf buffers lie
-  far from them. A flow change that moves such buffers (a trial of the
-  clock tree stage) has not been through a full run.
-- The release run will renew every figure in these notes. The view counts
-  below are still those of run 011.
 
 Hand-off views
 --------------
@@ -300,7 +295,7 @@ final database and GDS, reads each of them back, and checks them as the
 receiving team would (``flow/check_views.tcl`` and
 ``scripts/check_handoff.py``). ``make ir-maps`` writes the IR maps into
 ``build/views/ir`` from the tables of the last whole sign-off run. The
-counts in the table are those of run 011.
+counts in the table are those of run 019.
 
 ==============================  ==============  ===================================================
 File                            Corner or mode  Holds, and leaves out
@@ -309,9 +304,9 @@ File                            Corner or mode  Holds, and leaves out
 ``aachen_ldc.lef``              all             outline, 430 signal pins, VDD and VSS on M9,
                                                 obstructions on M1 to M9 and the threshold-voltage
                                                 implant layers; no antenna data
-``aachen_ldc.v``                all             flat netlist of 188,181 instances with the 12
+``aachen_ldc.v``                all             flat netlist of 183,704 instances with the 12
                                                 SRAMs; no fillers, taps or decaps, no supply ports
-``aachen_ldc_slow.spef``,       SS, FF, TT      extracted parasitics of 187,993 nets with
+``aachen_ldc_slow.spef``,       SS, FF, TT      extracted parasitics of 183,799 nets with
 ``aachen_ldc_fast.spef``,                       coupling capacitance (below 0.1 fF grounded)
 ``aachen_ldc_typical.spef``
 ``aachen_ldc_func.sdc``         functional      clocks, uncertainty, port budgets, driving cells
@@ -338,13 +333,13 @@ File                            Corner or mode  Holds, and leaves out
                                                 drop in the clock-gate region
 ==============================  ==============  ===================================================
 
-The pictures of run 018 at the workload's power are ``runs/pictures/ir_vdd.png``
+The pictures of run 019 at the workload's power are ``runs/pictures/ir_vdd.png``
 and ``runs/pictures/ir_vss.png``, drawn by ``scripts/ir_maps.py``.
 
 The abstract covers every layer from M1 to M9 over the whole outline and
 leaves only the pin shapes open. The signal pins lie on M4 to M7 at the
 edges, and VDD and VSS are pins on the M9 straps, where every bump of run
-011's grid lands on a strap of its own net.
+019's grid lands on a strap of its own net.
 
 ASAP7 has a single set of extraction rules, so the three SPEF files hold the
 same parasitics. Each corner still gets a file of its own, written in a

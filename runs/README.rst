@@ -187,3 +187,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 (router); sign-off routing 0, drc 0
      - 23,928 (final)
+   * - 019_closure_run
+     - 28bf8a0
+     - clean make signoff of 93b1866; SIGNOFF PASS with an empty pending list (clock slew 34.7 ps at TT); every own check passes (skew 69.1 ps at FF)
+     - +6.2 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing 0, drc 0
+     - 23,929 (final)

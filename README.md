@@ -10,9 +10,9 @@ on a 64-bit AXI4-Stream. Firmware loads the mesh and the frame parameters over
 AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 `fakeram_256x128` macros: eight tile banks and four mesh banks.
 
-![Routed design](runs/pictures/final_018.png)
+![Routed design](runs/pictures/final_019.png)
 
-The picture is the final database of run 018 with its signal wires (tile
+The picture is the final database of run 019 with its signal wires (tile
 banks along the north edge, mesh banks in the south-west, pins by edge),
 drawn by `scripts/layout_picture.tcl`, which `make picture-final` runs.
 `make picture` draws the detail-placed database.
@@ -25,86 +25,81 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **not signed off**. The last sign-off is run 018's
-(runs/018_closure_run.rst): a clean `make signoff` started from `9c1cafa`,
-whose checkout moved to `146c400` before the route stage (that commit adds
-only the ECO's slew repair, which no earlier stage reads), gave **SIGNOFF
-FAIL**. Electrical failed only because its pending row was still listed
-while slew and capacitance are clean at SS, TT and FF; that row is gone
-since, as is the row of the project's skew check, which now passes. What
-still failed in run 018:
+The design is **signed off**.
 
-- clocks: clock slew 88.1 ps at TT on 16 of 19,211 clock pins against 60
-  ps, all on two BIST-tree leaf nets whose leaf buffer the tree builder
-  left 54 to 96 um from its registers (SS and FF pass). Three full runs
-  with a different fix each have missed it: run 015 (96.7 ps on 48 pins),
-  run 017 after the split of leaf nets across a bank (94.7 ps on 27) and
-  run 018 after the global-routing change (88.1 ps on 16). What limits it
-  is the leaf buffers' placement, which the change below addresses.
+Run 019 (runs/019_closure_run.rst), a clean `make signoff
+SIGNOFF_ARGS=--record` of commit `93b1866` with an empty build folder,
+gave **SIGNOFF PASS**:
 
-Its pending row was removed at `93b1866` so that run 019, the clean `make
-signoff` of that commit that judges the change below, passes only if the
-clock slew does; until run 019 is recorded here, the clock slew stands as
-missed by run 018's figures.
+    SIGNOFF PASS aachen_ldc: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
 
-A sign-off of electrical and clocks on run 018's build with the new list
-(`signoff run --only electrical,clocks`, 21:29 UTC) gave electrical
-passing (13 of 13 items) and clocks open under its row.
+with an empty pending list, and every own check of `scripts/signoff.sh`
+passed in the same run: skew (`core_clk` 67.7 ps at SS, 59.8 ps at TT,
+69.1 ps at FF), floorplan rules, SLVT share (18.70%), the drop at the
+clock cells (1.288%), idle power (5.96%), scan shift through all chains
+(40 of 40) and the four-state run (12 of 12). Record was not applicable
+because that run wrote its figures to `runs/signoff.csv` (`--record`);
+they are committed in `a24dd9d`.
 
-Passed in run 018: lock, design, bench (16 of 16), coverage (99.7% of
-lines, 98.9% of branches), mutants (29 of 30; control 20 of 20), gatesim
-(24 of 24), size, equiv, rtl, structure, crossings, placement, macros,
-grid, routing (0 violations), power, IR, drc (0 judged violations, 0
-wires missing from the GDS), lvs (0 shorts, 0 opens), corners,
-parasitics, slack (setup +11.2 ps at SS, hold +3.3 ps at FF, both modes;
-port skew 31.1 ps at SS within 50), sdc, constrained, exceptions, goals;
-electrical's slew and capacitance items. Own checks: skew (`core_clk`
-69.9 ps at SS, 60.7 ps at TT, 67.3 ps at FF), floorplan, SLVT share
-(18.70%), the drop at the clock cells (1.293%), idle power (5.96%), scan
-shift (40 of 40) and the four-state run (12 of 12) pass.
+The clock slew at TT, the last item open after run 018 (88.1 ps on 16
+BIST-tree clock pins against 60 ps), passed at 34.7 ps with no pin over:
+the clock tree stage now moves a leaf buffer that drives only clock pins
+and lies over 20 um from their centre to that centre (`9c6071e`). Runs
+015, 017 and 018 had missed it with other fixes.
 
-Runs 011, 013, 014, 015, 017 and 018 are the full runs of the closure. Since
-run 018, not yet in a full run: the clock tree stage moves a leaf buffer
-that drives only clock pins and lies over 20 um from their centre to that
-centre (`9c6071e`). In a trial of the stage on run 018's placement it
-moved six BIST-tree leaf buffers, the two failing nets' among them, and the
-clock pins over 60 ps at TT on the placement estimate fell from 26 to 1
-(runs/018_closure_run.rst).
+Runs 011, 013, 014, 015, 017, 018 and 019 are the full runs of the
+closure; each has its record in `runs/`.
+
+What stays open or rests on estimates, though no sign-off check fails:
+
+- The standard-cell area, 23,929 um2, is twice the plan's 12,000 um2 (a
+  planning figure, not a sign-off limit; the outline and its utilization
+  are met).
+- The margins are thin: setup +6.2 ps at SS and hold +5.1 ps at FF.
+- Power and IR drop rest on an assumed SRAM power, and SRAM timing on a
+  typical-only view with a 10% derate (integration notes, section
+  "Estimates and known limits").
+- Sign-off's `rtl` check proved 20,271 of 20,305 registers' next states;
+  34 of 60,642 compare points, in the interpolators' side products, rest
+  on 64 random runs of 20,000 cycles, not on a proof.
+- The clock insertion delays of the timing models and those of the own
+  skew check differ, and the difference has not been traced (integration
+  notes, section "Clocks").
 
 ## Targets and results
 
-The figures come from run 018 (runs/018_closure_run.rst): a clean `make
-signoff` started from `9c1cafa`, with the route stage, views and sign-off
-from `146c400`, own-check figures from `scripts/signoff.sh` in the same
-run. Earlier runs' figures are in their records.
+The figures come from run 019 (runs/019_closure_run.rst): a clean `make
+signoff` of `93b1866`, with the own-check figures from `scripts/signoff.sh`
+in the same run. Earlier runs' figures are in their records.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 018 sign-off, bench |
-| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 (sheared frame 1.8889) | met | run 018 sign-off, bench |
-| Bench runs on the RTL | all pass | 16 of 16 items | met | run 018 sign-off |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 018 sign-off |
-| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 018 sign-off |
-| Mutants (all, control) | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | met | run 018 sign-off |
-| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,448 at synthesis; 160,230 logic cells, buffers and ties aside; 183,675 final | met | run 018 |
-| Standard-cell area | planned 12,000 um2 | 23,928 um2 final | over the plan | run 018 |
-| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 54.0% at the floorplan, 57.6% placed | met | run 018 |
-| Setup, extracted, OCV, uncertainty | 0 | func: +11.2 ps SS, +215.5 ps TT, +257.6 ps FF; shift: +5,075.0 ps SS | met | run 018 |
-| Hold, extracted | 0 | func and shift: +7.4 ps SS, +9.5 ps TT, +3.3 ps FF | met | run 018 |
-| Slew, capacitance, port buffers | clean | 0 pins over at SS, TT and FF (worst slew 301.9 ps at SS against 320 ps); capacitance and port buffers clean | met | run 018 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 69.9 ps SS, 60.7 ps TT, 67.3 ps FF; `cfg_clk` 30.4, 24.7, 21.3 ps | met | run 018 |
-| Port skew (sign-off) | 50 ps | `core_clk` 31.1 ps SS, 27.2 ps TT, 26.5 ps FF | met | run 018 |
-| Clock slew (sign-off) | 60 ps at TT | 88.1 ps on 16 of 19,211 clock pins at TT, on two BIST-tree leaf nets | missed | run 018 |
-| SLVT share of cells (own check) | at most 28% | 18.70% of 183,675 | met | run 018 |
-| Power, `virus` run, typical | reported | 98.06 mW | reported | run 018 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.293% VDD (9.05 mV), 1.186% VSS | met | run 018 |
-| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.293% VDD, 1.186% VSS at `clkbuf_3_4_0_mesh_clk`; 0 of 4,700 clock cells over | met | run 018 |
-| Idle standard-cell power (own check) | at most 15% of full load | 2.929 mW idle against 49.128 mW `fisheye`, 5.96%, typical, extracted | met | run 018 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 018 |
-| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 018 |
-| Routing, DRC, LVS, antennas | clean | routing 0 violations, 0 opens, 0 shorts; DRC 0 judged violations in the 157 of 782 windows that the deck ran on (119,740 markers in 17 rules that stock blocks break too, not judged), 0 wires missing from the GDS; LVS 0 shorts, 0 opens (no device extraction: the kit has no LVS deck); no antenna rules | met | run 018 |
-| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 018 |
-| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items; outputs, clocks, resets and macro inputs proved, no difference in 64 random runs | met | run 018 |
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 019 sign-off, bench |
+| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 (sheared frame 1.8889) | met | run 019 sign-off, bench |
+| Bench runs on the RTL | all pass | 16 of 16 items | met | run 019 sign-off |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 019 sign-off |
+| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 019 sign-off |
+| Mutants (all, control) | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | met | run 019 sign-off |
+| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,448 at synthesis; 160,228 logic cells, buffers and ties aside; 183,692 final | met | run 019 |
+| Standard-cell area | planned 12,000 um2 | 23,929 um2 final | over the plan | run 019 |
+| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 54.0% at the floorplan, 57.6% placed | met | run 019 |
+| Setup, extracted, OCV, uncertainty | 0 | func: +6.2 ps SS, +215.1 ps TT, +257.2 ps FF; shift: +5,069.8 ps SS | met | run 019 |
+| Hold, extracted | 0 | func and shift: +6.2 ps SS, +10.2 ps TT, +5.1 ps FF | met | run 019 |
+| Slew, capacitance, port buffers | clean | 0 pins over at SS, TT and FF (worst slew 303.4 ps at SS against 320 ps); capacitance and port buffers clean | met | run 019 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 67.7 ps SS, 59.8 ps TT, 69.1 ps FF; `cfg_clk` 32.3, 25.6, 22.9 ps | met | run 019 |
+| Port skew (sign-off) | 50 ps | `core_clk` 30.6 ps SS, 26.7 ps TT, 24.9 ps FF | met | run 019 |
+| Clock slew (sign-off) | 60 ps at TT | 34.7 ps, 0 of 19,211 clock pins over | met | run 019 |
+| SLVT share of cells (own check) | at most 28% | 18.70% of 183,692 | met | run 019 |
+| Power, `virus` run, typical | reported | 98.06 mW | reported | run 019 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.288% VDD (9.02 mV), 1.182% VSS | met | run 019 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.288% VDD, 1.182% VSS at `clkbuf_3_4_0_mesh_clk`; 0 of 4,704 clock cells over | met | run 019 |
+| Idle standard-cell power (own check) | at most 15% of full load | 2.928 mW idle against 49.127 mW `fisheye`, 5.96%, typical, extracted | met | run 019 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 019 |
+| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 019 |
+| Routing, DRC, LVS, antennas | clean | routing 0 violations, 0 opens, 0 shorts; DRC 0 judged violations in the 157 of 782 windows that the deck ran on (119,649 markers in 17 rules that stock blocks break too, not judged), 0 wires missing from the GDS; LVS 0 shorts, 0 opens (no device extraction: the kit has no LVS deck); no antenna rules | met | run 019 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 019 |
+| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items; outputs, clocks, resets and macro inputs proved, no difference in 64 random runs | met | run 019 |
 
 The cell count is three and a half times the plan's first estimate; the
 planned size is now 175,000 cells, from the first full synthesis. At the
@@ -189,13 +184,13 @@ The flow runs on fourteen threads, fixed, so that a rerun repeats exactly.
 The route stage ends with an ECO in its own session (`flow/eco_route.tcl`):
 the routed design is extracted, `core_clk` skew is balanced by
 threshold-voltage flavour changes of the tree's buffers at both corners
-(`flow/eco_skew.tcl`, since `862f9bb`; in run 018 from 79.8 to 69.9 ps
-at the slow corner), slew, setup and hold are repaired on those parasitics
+(`flow/eco_skew.tcl`, since `862f9bb`; in run 019 from 77.2 to 69.1 ps
+at the slow corner in two passes), slew, setup and hold are repaired on those parasitics
 with the merged constraints of both modes, what `repair_design` leaves of
 the slew and capacitance violations is repaired on the extraction by
 driver sizing or, where sizing cannot, by a buffer that takes over the far
 group of loads (`flow/eco_slew.tcl`, since `146c400`; in run 018 one
-crossbar net of 30 loads), only new and resized cells are legalized, and the router runs again on the nets that changed;
+crossbar net of 30 loads, in run 019 three drivers sized up), only new and resized cells are legalized, and the router runs again on the nets that changed;
 a second pass repeats this on a new extraction while anything fails.
 Extraction runs in a session of its own on a copy of the database
 (`flow/eco_extract.tcl`), because extract_parasitics drops the router's
@@ -217,8 +212,8 @@ tree stage repaired it and is repaired again in the ECO.
 The clock tree stage estimates clock wires at the resistance and
 capacitance that extraction gave run 011's routed trunk (17.8 ohm/um,
 0.117 fF/um), and balances the trees on that estimate. Since `9c6071e`
-(not yet in a full run) it first moves a leaf buffer that drives only
-clock pins and lies over 20 um from their centre to that centre.
+(first in run 019) it first moves a leaf buffer that drives only clock
+pins and lies over 20 um from their centre to that centre.
 
 `make signoff` builds all of them from a clean checkout, then runs
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
@@ -247,7 +242,11 @@ sign-off run 40 and the own checks 28. Run 018 took 4 h 15 min: synthesis to
 detailed placement 19 minutes, clock tree 12, global route 9, route stage
 1 h 44 min (detailed route 60 minutes with trials beside it, the ECO's
 one pass 42), finishing and views 25, the sign-off run 47 and the own
-checks 35. `scripts/fit_layer_rc.py` fits per-layer wire values to a
+checks 35. Run 019 took 4 h 54 min, with nothing else running until its sign-off: synthesis to
+detailed placement 22 minutes, clock tree 16, global route 12, route
+stage 2 h 24 min (detailed route 51 minutes, the ECO's two passes 1 h 32 min),
+finishing and views 24, the sign-off run 45 and the own checks 32 (with the release sign-off and a CI run beside them).
+`scripts/fit_layer_rc.py` fits per-layer wire values to a
 routed run's extraction; it is an analysis script, not a flow step (run
 015's record gives its fit).
 
