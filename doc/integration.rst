@@ -8,6 +8,10 @@ slave. The SoC carries two blocks, and each serves four cameras. The ports and
 registers are specified in the interface description, and these notes cover
 what the chip around the block must provide.
 
+These notes describe release 1.0 (commit ``a24dd9d``). Their figures come
+from run 019, the clean ``make signoff`` of the same design, whose build
+the release sign-off (run 020) judged with the same figures.
+
 Clocks
 ------
 

@@ -25,7 +25,21 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **signed off**.
+The design is **signed off**. This is **version 1.0**, commit `a24dd9d`
+(tag `v1.0`): the design of `93b1866` with run 019's sign-off figures in
+`runs/signoff.csv`. Its release sign-off (runs/020_release_run.rst),
+`signoff run signoff/aachen_ldc.toml --release` on a clean clone of
+`a24dd9d` over run 019's build, gave
+
+    SIGNOFF PASS aachen_ldc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+with the record check passing on all 23 recorded figures. No second
+`make signoff` ran from `a24dd9d` itself: it differs from `93b1866` only
+in `runs/signoff.csv` and this README's status, which no stage reads. The
+BIST run on the final netlist (`gatesim`, `final/test=bist`) passed in
+the release sign-off and in run 019's; the scan shift through all 16
+chains passed in run 019's own checks.
 
 Run 019 (runs/019_closure_run.rst), a clean `make signoff
 SIGNOFF_ARGS=--record` of commit `93b1866` with an empty build folder,
@@ -69,9 +83,11 @@ What stays open or rests on estimates, though no sign-off check fails:
 
 ## Targets and results
 
-The figures come from run 019 (runs/019_closure_run.rst): a clean `make
-signoff` of `93b1866`, with the own-check figures from `scripts/signoff.sh`
-in the same run. Earlier runs' figures are in their records.
+The figures are those of release 1.0: run 019 (runs/019_closure_run.rst),
+a clean `make signoff` of `93b1866`, with the own-check figures from
+`scripts/signoff.sh` in the same run; the release sign-off on its build
+(run 020) gave the same figures. Earlier runs' figures are in their
+records.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -168,10 +184,10 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `9c6071e`, with an empty HOME, it passed all four steps in
-34 minutes (`.ci/run`, beside run 018's own checks and a sign-off of two
-checks). The commits after `9c6071e` change only documents, records, the
-pending list and the sign-off figures.
+clone of commit `a24dd9d`, with an empty HOME, `.ci/run` passed all four
+steps in 31 minutes (`ci: 4 passed, 0 failed`), beside the release
+sign-off and run 019's own checks. The commits after `a24dd9d` change
+only documents and records.
 
 ## Flow and sign-off
 
