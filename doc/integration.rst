@@ -54,12 +54,27 @@ at every corner. Sign-off's port skew check read 30.6 ps on ``core_clk`` at
 SS, against its limit of 50 ps, and its clock slew check 34.7 ps at TT
 against 60 ps (run 019).
 
-The chip analysis takes these delays from the timing models. Note that our
-own check reads the ``core_clk`` latencies at SS as 492.0 to 559.7 ps, with
-the late derate (run 019; 505.2 to 677.7 ps in run 011), and the model's
-arcs do not match them even with the derate taken out. We have not traced
-the difference, so the chip's clock balancing should allow for the spread
-between the two figures rather than rest on either alone.
+The chip analysis takes these delays from the timing models. An arc there
+is the tree's own delay from the pin, with an ideal edge at the pin and no
+derate. Our own check reads later latencies for ``core_clk`` at SS in run
+019, 432.4 ps at the earliest sink with the early derate and 559.7 ps at
+the latest with the late derate, for two reasons:
+
+- The block's SDC drives each clock pin from a ``BUFx2_ASAP7_75t_R``, as it
+  drives every input. The ``core_clk`` pin's net runs from the south edge
+  to the two root buffers near the die centre and carries 16.9 fF, so that
+  cell adds 50 to 70 ps at SS. The ``cfg_clk`` net carries 3.3 fF, and its
+  cell adds 15 to 21 ps.
+- The check applies the 5% derate for on-chip variation, early and late.
+
+With the driving cell left out and the derate divided out, the check's
+latencies equal the model's arcs at SS within 0.1 ps: ``core_clk`` 389.7
+to 466.5 ps rising and 408.4 to 501.3 ps falling, ``cfg_clk`` 456.8 to
+497.8 ps rising. We compared them in single-corner sessions on run 019's
+final database with its sign-off parasitics, once with the block's SDC and
+once with the SDC that the model is written from. TT and FF were not
+compared. The chip's own driver and derates take the place of ours, so
+the model's arcs are the figures to balance against.
 
 Resets
 ------

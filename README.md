@@ -77,9 +77,6 @@ What stays open or rests on estimates, though no sign-off check fails:
 - Sign-off's `rtl` check proved 20,271 of 20,305 registers' next states;
   34 of 60,642 compare points, in the interpolators' side products, rest
   on 64 random runs of 20,000 cycles, not on a proof.
-- The clock insertion delays of the timing models and those of the own
-  skew check differ, and the difference has not been traced (integration
-  notes, section "Clocks").
 
 ## Targets and results
 
