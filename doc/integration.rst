@@ -9,8 +9,9 @@ registers are specified in the interface description, and these notes cover
 what the chip around the block must provide.
 
 These notes describe release 1.0 (commit ``a24dd9d``). Their figures come
-from run 019, the clean ``make signoff`` of the same design, whose build
-the release sign-off (run 020) judged with the same figures.
+from run 019, the clean ``make signoff`` of the same design. The release
+run (run 021), a clean ``make signoff`` of ``a24dd9d`` with the release
+bars, built the same final database and gave the same figures.
 
 Clocks
 ------

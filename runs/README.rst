@@ -205,3 +205,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 (router); sign-off routing 0, drc 0
      - 23,929 (final)
+   * - 021_release_clean_run
+     - 28bf8a0
+     - release 1.0: clean make signoff of a24dd9d with --release; SIGNOFF PASS, record 25 of 25, final netlist and DEF equal to run 019's
+     - +6.2 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing 0, drc 0
+     - 23,929 (final)

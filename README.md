@@ -27,19 +27,20 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 The design is **signed off**. This is **version 1.0**, commit `a24dd9d`
 (tag `v1.0`): the design of `93b1866` with run 019's sign-off figures in
-`runs/signoff.csv`. Its release sign-off (runs/020_release_run.rst),
-`signoff run signoff/aachen_ldc.toml --release` on a clean clone of
-`a24dd9d` over run 019's build, gave
+`runs/signoff.csv`. Its release run (runs/021_release_clean_run.rst), a
+clean `make signoff SIGNOFF_ARGS=--release` of `a24dd9d` itself with an
+empty build folder, gave
 
     SIGNOFF PASS aachen_ldc: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-with the record check passing on all 23 recorded figures. No second
-`make signoff` ran from `a24dd9d` itself: it differs from `93b1866` only
-in `runs/signoff.csv` and this README's status, which no stage reads. The
-BIST run on the final netlist (`gatesim`, `final/test=bist`) passed in
-the release sign-off and in run 019's; the scan shift through all 16
-chains passed in run 019's own checks.
+under the release bars, with the record check passing on all 23 recorded
+figures. All ten own checks of `scripts/signoff.sh` passed in the same
+run. It repeated run 019 exactly: the final netlist and DEF are byte for
+byte equal to run 019's, and 117 of the 118 sign-off figures are equal (the other is a simulation's run time). The
+BIST run on the final netlist (`gatesim`, `final/test=bist`) and the scan
+shift through all 16 chains passed in this release run. An earlier
+release sign-off on run 019's build (run 020) gave the same verdict.
 
 Run 019 (runs/019_closure_run.rst), a clean `make signoff
 SIGNOFF_ARGS=--record` of commit `93b1866` with an empty build folder,
@@ -82,9 +83,9 @@ What stays open or rests on estimates, though no sign-off check fails:
 
 The figures are those of release 1.0: run 019 (runs/019_closure_run.rst),
 a clean `make signoff` of `93b1866`, with the own-check figures from
-`scripts/signoff.sh` in the same run; the release sign-off on its build
-(run 020) gave the same figures. Earlier runs' figures are in their
-records.
+`scripts/signoff.sh` in the same run. The release run (run 021), a clean
+`make signoff` of `a24dd9d`, gave the same figures. Earlier runs' figures
+are in their records.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
