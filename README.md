@@ -182,10 +182,9 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `a24dd9d`, with an empty HOME, `.ci/run` passed all four
-steps in 31 minutes (`ci: 4 passed, 0 failed`), beside the release
-sign-off and run 019's own checks. The commits after `a24dd9d` change
-only documents and records.
+clone of commit `f534dd9`, with an empty HOME, `.ci/run` passed all four
+steps in 31 minutes (`ci: 4 passed, 0 failed`). Later commits change only
+this README.
 
 ## Flow and sign-off
 
