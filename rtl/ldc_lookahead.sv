@@ -48,7 +48,7 @@ module ldc_lookahead (
   logic        ahead_ok;
   logic [11:0] x;
   logic [11:0] x_last;
-  logic [11:0] x_spaced;
+  logic [12:0] x_spaced;             // x + 8 can pass 4095
   logic        sample_last;
   logic        line_pending;
   logic        emit;
@@ -84,7 +84,7 @@ module ldc_lookahead (
 
   assign distance = line_index - main_line_index;
   assign x_last = stripe_end - 12'd1;
-  assign x_spaced = x + 12'(SPACING);
+  assign x_spaced = {1'b0, x} + 13'(SPACING);
   assign sample_last = (x == x_last);
   assign emit = lines_valid && ahead_ok;
   assign step = !hold && walker_ready;
@@ -107,7 +107,7 @@ module ldc_lookahead (
       if (emit) begin
         line_pending <= sample_last;
         if (!sample_last) begin
-          x <= (x_spaced >= x_last) ? x_last : x_spaced;
+          x <= (x_spaced >= {1'b0, x_last}) ? x_last : x_spaced[11:0];
         end else if (last_row) begin
           x <= stripe_end;
         end else begin
