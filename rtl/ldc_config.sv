@@ -281,10 +281,12 @@ module ldc_config
   assign read_half        = read_address[13];
 
   // MESH ACCESS RULES
+  // The mesh store is reset with the core, so every mesh access is refused while the core
+  // is in reset, also one to the staging register.
   assign write_mesh_refused = ~write_mesh_reserved & half_in_use[write_half];
-  assign write_mesh_error   = write_mesh_reserved | write_mesh_refused | (write_strobe != 4'hF);
+  assign write_mesh_error   = write_mesh_reserved | write_mesh_refused | (write_strobe != 4'hF) | core_in_reset;
   assign write_mesh_store   = write_is_mesh & ~write_mesh_error & (write_lane == 2'd3);
-  assign read_mesh_error    = read_address[14] | half_in_use[read_half];
+  assign read_mesh_error    = read_address[14] | half_in_use[read_half] | core_in_reset;
 
   // TRANSACTION ENGINE
   // A mesh access waits for the acknowledge of an earlier request to fall, which also covers
@@ -341,6 +343,8 @@ module ldc_config
           end
         end
 
+        // The mesh store keeps the acknowledge of an access that it has taken through a core
+        // reset. A request that it has not taken when the core enters reset is refused.
         ENGINE_MESH_REQUEST: begin
           if (mesh_ack) begin
             mesh_req     <= 1'b0;
@@ -348,6 +352,14 @@ module ldc_config
             if (response_is_read) begin
               r_data <= mesh_rdata[read_lane*32 +: 32];
             end
+          end else if (core_in_reset) begin
+            mesh_req     <= 1'b0;
+            b_valid      <= ~response_is_read;
+            b_resp       <= RESP_SLVERR;
+            r_valid      <= response_is_read;
+            r_resp       <= RESP_SLVERR;
+            r_data       <= 32'd0;
+            engine_state <= ENGINE_RESPOND;
           end
         end
 

@@ -95,11 +95,16 @@ module ldc_mesh_store import ldc_pkg::*; (
   assign firmware_active = firmware_go && (mesh_half == active_half);
   assign firmware_macro = {mesh_half, mesh_word[8]};
 
+  // An acknowledged write reaches its macro on the next edge even in a reset, so the
+  // acknowledge is held through a reset until the request falls, and the register port
+  // answers the access as done.
   always_ff @(posedge clk) begin
     if (rst) begin
-      firmware <= FIRMWARE_IDLE;
-      mesh_ack <= 1'b0;
       firmware_read <= '0;
+      if (!(mesh_ack && mesh_req)) begin
+        firmware <= FIRMWARE_IDLE;
+        mesh_ack <= 1'b0;
+      end
     end else begin
       firmware_read <= {firmware_read[1:0], firmware_go && !mesh_we};
       case (firmware)
