@@ -201,7 +201,7 @@ module aachen_ldc import ldc_pkg::*; (
   logic bist_busy;
   logic frame_in_flight;
   logic cache_idle;
-  logic mesh_parity_busy;
+  logic mesh_busy;
 
   assign bist_busy = bist_start || bist_pending || bist_running;
   assign frame_in_flight = frame_cmd_valid || frame_running;
@@ -219,7 +219,7 @@ module aachen_ldc import ldc_pkg::*; (
   always_ff @(posedge core_clk) begin
     pipe_enable <= core_rst || frame_in_flight;
     cache_enable <= core_rst || frame_in_flight || !cache_idle || bist_busy;
-    mesh_enable <= core_rst || frame_in_flight || mesh_req || mesh_ack || bist_busy || mesh_parity_busy;
+    mesh_enable <= core_rst || frame_in_flight || mesh_req || mesh_ack || bist_busy || mesh_busy;
     bist_enable <= core_rst || bist_busy;
   end
 
@@ -294,6 +294,8 @@ module aachen_ldc import ldc_pkg::*; (
   logic          pair_hold;
   logic [1:0]    walker_ready;
   logic          lead_done;
+  logic          lookahead_run;
+  logic          lookahead_stopped;
 
   assign step_enable = !pair_hold && (&walker_ready);
 
@@ -308,9 +310,11 @@ module aachen_ldc import ldc_pkg::*; (
     .running_half     (running_half),
     .bist_busy        (bist_busy),
     .cache_idle       (cache_idle),
-    .mesh_idle        (!mesh_parity_busy),
+    .mesh_idle        (!mesh_busy),
     .frame_sent       (frame_sent),
     .lead_done        (lead_done),
+    .lookahead_stopped (lookahead_stopped),
+    .lookahead_run    (lookahead_run),
     .invalidate       (invalidate),
     .start            (start),
     .params           (params),
@@ -378,6 +382,7 @@ module aachen_ldc import ldc_pkg::*; (
       .clk             (pipe_clk),
       .rst             (unit_rst[RESET_WALKER + lane]),
       .start           (start),
+      .stop            (1'b0),
       .out_width       (params.out_width),
       .out_height      (params.out_height),
       .stripe_width    (params.stripe_width),
@@ -416,6 +421,7 @@ module aachen_ldc import ldc_pkg::*; (
     ) u_interp (
       .clk        (pipe_clk),
       .rst        (unit_rst[RESET_INTERP + lane]),
+      .start      (start),
       .hold       (pair_hold),
       .in_valid   (walk_valid),
       .in_weight0 (walk_weight0),
@@ -458,6 +464,8 @@ module aachen_ldc import ldc_pkg::*; (
     .clk             (pipe_clk),
     .rst             (unit_rst[RESET_LOOKAHEAD]),
     .start           (start),
+    .run             (lookahead_run),
+    .stopped         (lookahead_stopped),
     .out_width       (params.out_width),
     .out_height      (params.out_height),
     .stripe_width    (params.stripe_width),
@@ -492,7 +500,7 @@ module aachen_ldc import ldc_pkg::*; (
     .return_macro        (return_macro),
     .return_vertices     (return_vertices),
     .mesh_parity_count   (mesh_parity_count),
-    .parity_busy         (mesh_parity_busy),
+    .busy                (mesh_busy),
     .mesh_req            (mesh_req),
     .mesh_we             (mesh_we),
     .mesh_half           (mesh_half),

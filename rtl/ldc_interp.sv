@@ -8,6 +8,7 @@ module ldc_interp import ldc_pkg::*; #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   start,
   input  logic                   hold,
 
   input  logic                   in_valid,
@@ -46,7 +47,7 @@ module ldc_interp import ldc_pkg::*; #(
   assign weight1 = in_weight1 & WEIGHT_MASK;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
       out_valid <= 1'b0;

@@ -3,6 +3,8 @@ module ldc_lookahead (
   input  logic                clk,
   input  logic                rst,
   input  logic                start,
+  input  logic                run,               // the raster of the frame has pairs to come
+  output logic                stopped,           // no probe offered and no mesh read issued
 
   // frame
   input  logic [11:0]         out_width,
@@ -93,7 +95,7 @@ module ldc_lookahead (
     if (rst || start) begin
       ahead_ok <= 1'b0;
     end else begin
-      ahead_ok <= $signed(distance) < 16'(AHEAD);
+      ahead_ok <= run && ($signed(distance) < 16'(AHEAD));
     end
   end
 
@@ -159,6 +161,7 @@ module ldc_lookahead (
     .clk             (clk),
     .rst             (rst),
     .start           (start),
+    .stop            (!run),
     .out_width       (out_width),
     .out_height      (out_height),
     .stripe_width    (stripe_width),
@@ -208,6 +211,7 @@ module ldc_lookahead (
   ) u_interp (
     .clk        (clk),
     .rst        (rst),
+    .start      (start),
     .hold       (hold),
     .in_valid   (walk_valid),
     .in_weight0 (walk_weight0),
@@ -280,7 +284,8 @@ module ldc_lookahead (
   // PROBES
   // A sample's tiles are held as a mask over up to three columns and three rows.
   // Tiles inside the previous sample's rectangle of the same line are skipped,
-  // because they were probed a few cycles earlier.
+  // because they were probed a few cycles earlier. Once the raster has sent its
+  // last pair the probes still to come are dropped, since no pair needs them.
   logic [8:0] pending;
   logic [8:0] candidates;
   logic [8:0] first_pending;
@@ -314,7 +319,7 @@ module ldc_lookahead (
   assign first_pending = pending & (~pending + 9'd1);
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || start || !run) begin
       pending <= '0;
       previous_valid <= 1'b0;
       probe_valid <= 1'b0;
@@ -370,6 +375,17 @@ module ldc_lookahead (
       if (lead_armed && !emit && in_flight == '0 && !hold && !probe_valid) begin
         lead_done <= 1'b1;
       end
+    end
+  end
+
+  // STOP
+  // The frame does not end before the lookahead has stopped. A read granted before
+  // the stop is still in the mesh store, which holds the frame until it returns.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stopped <= 1'b1;
+    end else begin
+      stopped <= !run && !probe_valid && (read_valid == 2'b00);
     end
   end
 

@@ -12,7 +12,7 @@ module ldc_mesh_store import ldc_pkg::*; (
   output logic [5:0]        return_macro,
   output logic [1:0][123:0] return_vertices,    // by macro of the active half
   output logic [3:0]        mesh_parity_count,  // parity errors, sent as a count
-  output logic              parity_busy,        // parity events still to be sent
+  output logic              busy,               // walker reads in flight or parity events to send
 
   // firmware access
   input  logic              mesh_req,
@@ -89,6 +89,7 @@ module ldc_mesh_store import ldc_pkg::*; (
   logic [1:0][2:0] return_id2;
   logic [1:0]     half_valid;
   logic [1:0]     half_parity;
+  logic           parity_busy;
 
   // FIRMWARE ACCESS
   assign firmware_go = (firmware == FIRMWARE_IDLE) && mesh_req;
@@ -291,7 +292,8 @@ module ldc_mesh_store import ldc_pkg::*; (
   // PARITY EVENTS
   // Every walker read with a parity error is counted. At most eight arrive in
   // the four cycles of one pulse, which carries up to 15, so none is lost. The
-  // frame is not reported done before the last count is sent.
+  // frame is not reported done before the last read has returned and the last
+  // count is sent.
   ldc_event_pulse #(
     .ADD_BITS   (2),
     .COUNT_BITS (5),
@@ -303,5 +305,7 @@ module ldc_mesh_store import ldc_pkg::*; (
     .pulse (mesh_parity_count),
     .busy  (parity_busy)
   );
+
+  assign busy = parity_busy || (return_valid_pipe != '0);
 
 endmodule

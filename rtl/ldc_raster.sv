@@ -12,9 +12,11 @@ module ldc_raster import ldc_pkg::*; (
   output logic          running_half,
   input  logic          bist_busy,
   input  logic          cache_idle,
-  input  logic          mesh_idle,         // every mesh parity event sent
+  input  logic          mesh_idle,         // every mesh read returned and its parity event sent
   input  logic          frame_sent,        // last beat of the frame accepted by the stream
   input  logic          lead_done,         // the lookahead has probed the first lines
+  input  logic          lookahead_stopped,
+  output logic          lookahead_run,     // from the start to the last pair
   output logic          invalidate,
   output logic          start,             // frame start for the pipeline units
   output frame_params_t params,
@@ -99,7 +101,7 @@ module ldc_raster import ldc_pkg::*; (
           if (frame_sent) begin
             sent <= 1'b1;
           end
-          if (sent && cache_idle && mesh_idle) begin
+          if (sent && cache_idle && mesh_idle && lookahead_stopped) begin
             state <= DONE;
             count <= '0;
             frame_done <= 1'b1;
@@ -163,6 +165,18 @@ module ldc_raster import ldc_pkg::*; (
       primed <= 1'b0;
     end else if (lead_done && cache_idle) begin
       primed <= 1'b1;
+    end
+  end
+
+  // LOOKAHEAD
+  // The lookahead works only inside the running frame. It stops with the last
+  // pair, so that it reads no mesh word and probes no tile once the frame has
+  // ended or before the next one starts.
+  always_ff @(posedge clk) begin
+    if (rst || state != RUN || (step_enable && emit && pair_end && last_line)) begin
+      lookahead_run <= 1'b0;
+    end else if (start) begin
+      lookahead_run <= 1'b1;
     end
   end
 

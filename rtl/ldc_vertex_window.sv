@@ -6,6 +6,7 @@ module ldc_vertex_window #(
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     start,
+  input  logic                     stop,           // no further reads, those in flight still return
 
   // words of the next line, first to last
   input  logic                     line_load,
@@ -67,7 +68,7 @@ module ldc_vertex_window #(
   assign line_done = !issuing && !pad_pending;
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst || start || stop) begin
       issuing <= 1'b0;
       pad_pending <= 1'b0;
       read_word <= '0;

@@ -12,6 +12,7 @@ module ldc_walker import ldc_pkg::*; #(
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          start,
+  input  logic                          stop,             // read no further mesh words
 
   // frame
   input  logic [11:0]                   out_width,
@@ -265,6 +266,7 @@ module ldc_walker import ldc_pkg::*; #(
       .clk             (clk),
       .rst             (rst),
       .start           (start),
+      .stop            (stop),
       .line_load       (line_load),
       .line_first_word (first_word[row]),
       .line_last_word  (last_word[row]),
