@@ -85,7 +85,9 @@ be asserted alone. The block synchronizes each reset inside, both where it
 asserts and where it ends. The core domain enters and leaves reset three
 ``core_clk`` cycles after its pin (two in the synchronizer, one in the
 registers that distribute it), and the register domain two ``cfg_clk`` cycles
-after its pin. A pin needs no timing relation to either clock.
+after its pin. A pin needs no timing relation to its clock, but must stay
+low for at least four rising edges of its own clock with that clock
+running. A reset asserted while the clocks are stopped resets nothing.
 What a reset of one domain alone does, and what the ports show during it, is
 given in the interface description, section "Resets".
 
@@ -132,8 +134,9 @@ AXI4 read port
 - Every address is 64-byte aligned, so a burst never crosses a 4 KB boundary.
 - ``m_axi_arcache`` is 4'b0011 and ``m_axi_arprot`` 3'b000.
 - The block counts beats and ignores ``m_axi_rlast``.
-- ``m_axi_rready`` is low for at most 16 cycles at a time, while a row pair
-  waits for its tile banks, and does not wait on the stream.
+- Outside reset, ``m_axi_rready`` is low for at most 17 cycles at a time,
+  while a row pair waits for its tile banks, and does not wait on the
+  stream.
 - SLVERR or DECERR on any beat completes the tile, sets an error bit and is
   counted. The block does not retry.
 
@@ -334,7 +337,11 @@ File                            Corner or mode  Holds, and leaves out
                                                 exceptions
 ``aachen_ldc_shift.sdc``        shift           both clocks at 10 ns, every port against them,
                                                 ``test_mode`` and ``scan_en`` at 1, derates; no
-                                                reset exceptions
+                                                reset exceptions. With ``scan_en`` held at 1 the
+                                                kit's ICG Liberty passes no clock edge, so a
+                                                chip-level timer must enable the gate's clock
+                                                arc, as sign-off does, to time the gated
+                                                flip-flops and ``scan_out`` in shift mode
 ``aachen_ldc_slow.lib``         SS, 0.63 V,     timing model of the functional mode: setup, hold,
                                 100 C           clock-to-output and clock insertion arcs, VDD and
                                                 VSS as pg_pins; no derates, no power, no slew or
@@ -402,8 +409,8 @@ Firmware notes
   once. Two commands can wait behind the running frame, and a third gets
   SLVERR.
 - ``SRC_WIDTH`` must be a multiple of 16, ``SRC_HEIGHT`` a multiple of 8, and
-  ``STRIPE_WIDTH`` even. Use a stripe of 128 pixels or less for the rated
-  throughput.
+  ``OUT_WIDTH`` and ``STRIPE_WIDTH`` even. Use a stripe of 128 pixels or less
+  for the rated throughput.
 - The shading adaptation is done by firmware. It applies the shift when it
   resamples the gains into the inactive half, and the scale through the
   three strength registers.

@@ -100,7 +100,8 @@ The slave handles one transaction at a time. A write needs both its address and
 its data, which may arrive in either order or together; the response follows
 at least one cycle later. Reads and writes are served in the order that they
 are accepted, and a read and a write that arrive in the same cycle are served
-write first.
+write first. A write counts as accepted from the first of its address and
+data handshakes.
 
 Pixel formats
 -------------
@@ -170,7 +171,8 @@ Offset   Name                  Access  Fields
                                        (*frame*)
 0x0028   ``SRC_STRIDE``        RW      [23:6] line stride in bytes (*frame*)
 0x002C   ``SRC_SIZE``          RW      [11:0] width, [27:16] height (*frame*)
-0x0030   ``OUT_SIZE``          RW      [11:0] width, [27:16] height (*frame*)
+0x0030   ``OUT_SIZE``          RW      [11:0] width, even; [27:16] height, at
+                                       least 1 (*frame*)
 0x0034   ``STRIPE_WIDTH``      RW      [11:0] stripe width in pixels, even,
                                        from 2 to ``OUT_WIDTH`` (*frame*)
 0x0038   ``MESH_GEOMETRY``     RW      [2:0] ``PITCH_X_LOG2``, [6:4]
@@ -210,12 +212,15 @@ Writes of the first three 32-bit lanes of a word (offsets 0x0, 0x4 and 0x8)
 are held in a staging register. A write of the fourth lane (offset 0xC)
 stores the whole word, with the staged lanes, at its address. The block
 recomputes both parity bits of each vertex on every store, so the values
-written to bits 62 and 63 are ignored. A read returns one lane of the stored
-word, parity bits as stored.
+written to bits 62 and 63 are ignored. The staging register keeps its lanes
+after a store. A read returns one lane of the stored word, parity bits as
+stored.
 
 A mesh access to a half that a queued or running frame command uses gets
 SLVERR and has no effect. A write so refused also sets ``ERROR_STATUS[3]``.
-The half becomes free when the last frame that names it has completed.
+A mesh write that gets SLVERR changes nothing, the staging register
+included. The half becomes free when the last frame that names it has
+completed.
 
 Errors
 ~~~~~~
@@ -231,8 +236,9 @@ Access rules
 ~~~~~~~~~~~~
 
 - Offsets 0xC000 to 0xFFFF get SLVERR and do nothing.
-- ``CONTROL`` and ``FRAME_CMD`` act only when ``wstrb[0]`` is set. W1C bits
-  honour the byte strobes.
+- ``CONTROL`` and ``FRAME_CMD`` act only when ``wstrb[0]`` is set. A
+  ``FRAME_CMD`` write without ``wstrb[0]`` gets OKAY and does nothing, also
+  while two commands wait. W1C bits honour the byte strobes.
 - A mesh write with any strobe low gets SLVERR. It sets no error bit unless
   its half is also in use.
 - While BIST runs both halves count as in use, so every mesh access gets
@@ -242,9 +248,14 @@ Access rules
   wins. ``IRQ_STATUS[1]`` is set by every error event.
 - A ``FRAME_CMD`` write that meets the start of a frame on the same edge, with
   two commands waiting, is refused.
+- A frame completes once its last beat has been accepted and every fill
+  that it started has been written. A core reset before that reports it
+  aborted (``ERROR_STATUS[5]``).
 - ``STATUS[0]`` is high from the moment the core takes a command until its
-  completion is seen. ``STATUS[6:4]`` and ``BIST_RESULT`` show core state and
-  are kept through a ``cfg_rst_n`` reset.
+  completion is seen. On the register edge where the start of a queued frame
+  is seen, ``STATUS`` shows that frame both running ([0]) and still queued
+  ([2:1]). ``STATUS[6:4]`` and ``BIST_RESULT`` show core state and are kept
+  through a ``cfg_rst_n`` reset.
 
 Interrupt
 ~~~~~~~~~
@@ -311,21 +322,29 @@ the domain leaves reset.
   of a burst issued before the reset is not expected afterwards. The mesh
   contents are kept, the registers and queued commands are kept, and the next
   queued frame starts once the reset has ended. A BIST run is abandoned and
-  reads as not done.
+  reads as not done. Error events and parity counts that the core has not
+  yet passed to the registers when it enters reset, those of at most its
+  last seven core cycles, are lost.
 
 ``cfg_rst_n`` alone
   Clears every register, the staging register, the interrupt and the queued
   commands that have not started. The AXI4-Lite ready and valid outputs are
-  low during the reset, and a transaction in progress is dropped. A running
-  frame continues with the parameters that it latched at its start, and its
-  completion is not reported. Its mesh half stays protected until it ends.
+  low during the reset, and a transaction in progress is dropped. A write
+  whose address and data were both taken before the reset may or may not
+  take effect, and its response is dropped. A running frame continues with
+  the parameters that it latched at its start, and its completion is not
+  reported. Its mesh half stays protected until it ends.
+
+A frame whose completion a ``cfg_rst_n`` reset made unreported is not
+reported as aborted by a ``core_rst_n`` reset either.
 
 Memory test
 -----------
 
 ``CONTROL[0]`` starts a March C- test of all twelve macros, which takes about
 2,600 cycles. ``STATUS[5]`` and ``IRQ_STATUS[2]`` are set when it ends, and
-``BIST_RESULT`` names every macro that failed. The test overwrites both the
-tile cache and both mesh halves, so firmware must load the mesh again
-afterwards. In test mode the memory test is started and observed by the scan
-patterns.
+``BIST_RESULT`` names every macro that failed. A core reset clears
+``STATUS[6:5]`` and ``BIST_RESULT``, and so does ``BIST_START`` when the run
+starts, so read the result first. The test overwrites both the tile cache
+and both mesh halves, so firmware must load the mesh again afterwards. In
+test mode the memory test is started and observed by the scan patterns.

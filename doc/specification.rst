@@ -327,12 +327,13 @@ one bank (a steeper mapping) is found in the tag stage and is issued as lane
 because a replayed pair would meet the same conflict again.
 
 ``ldc_bank_arbiter`` grants each bank once a cycle to a lane read, a fill
-write or BIST. A lane read wins over a fill write until the write has waited
-16 cycles. Before a fill write reaches that bound, its bank is reserved for
-the cycle in which the write will win, and the tag stage holds back every
-pair that would need the bank in that cycle. An issued read is therefore
-always granted. BIST takes all banks, and runs only while no frame is queued
-or running.
+write or BIST. A lane read wins over a fill write. Once the write has waited
+16 cycles, its bank is reserved, and the tag stage holds back every pair (or
+lane of a split pair) that needs the bank. Up to two that were issued before
+the reservation, in the compare and arbitration stages, can still read it,
+so the write wins at the latest in the third cycle of the reservation and
+waits at most 18 cycles. An issued read is therefore always granted. BIST
+takes all banks, and runs only while no frame is queued or running.
 
 The crossbar routes the bank outputs to the quad positions of each lane, and
 the pixel select then picks the four footprint pixels, repeating a column or
@@ -420,9 +421,12 @@ is decoded and written into the row buffer one cycle later.
 the next beat holds no quad that waits for its bank, and while it is high the
 position after that must be free too, since a beat may be taken in the
 current cycle. The quads of a row pair wait in the fill engine until their
-banks are granted, and a fill write wins its bank after at most 16 cycles, so
-``m_axi_rready`` is low for at most that bound and never waits on a lane. A
-demand fill overtakes a prefetch fill only at a row-pair boundary.
+banks are granted. ``m_axi_rready`` falls at the earliest two cycles after
+the quad that blocks the next beat starts to wait, and it rises in the cycle
+after that quad's grant. It therefore stays low for at most one cycle less
+than the longest wait of a fill write (section "Tile cache"), which gives
+the bound in the integration notes, section "AXI4 read port". A demand fill
+overtakes a prefetch fill only at a row-pair boundary.
 
 A burst with SLVERR or DECERR on any beat still completes its tile, so that no
 pair waits on it. It sets ``ERROR_STATUS[2]`` and is counted in
@@ -541,20 +545,21 @@ stream.
 ========================================  ======================================
 Gated units                               Clock runs while
 ========================================  ======================================
-``ldc_raster``, walkers, interpolators,   a frame is in flight
-address units, crossbar, filters,
-``ldc_stream``
+walkers, interpolators, address units,    a frame is in flight
+filters, ``ldc_stream``
 ``ldc_tag``, ``ldc_bank_arbiter``,        a frame is in flight, or a burst is
-``ldc_fill``, tile banks                  outstanding or not yet written, or
-                                          the tags are being invalidated
+``ldc_fill``, ``ldc_crossbar``, tile      outstanding or not yet written, or
+banks                                     the tags are being invalidated
 ``ldc_mesh_store``, mesh banks            a frame is in flight, or a firmware
                                           mesh access is pending
 ``ldc_bist``                              BIST runs
 ========================================  ======================================
 
-Every gate is also open while the core domain is in reset, because a
-synchronous reset needs edges, and every macro's gate while BIST runs. The
-gates' test enable is ``scan_en``. ``cfg_clk`` is not gated.
+``ldc_raster`` takes the frame commands and reports the end of each frame,
+so it runs on the free ``core_clk``. Every gate is also open while the core
+domain is in reset, because a synchronous reset needs edges, and every
+macro's gate while BIST runs. The gates' test enable is ``scan_en``.
+``cfg_clk`` is not gated.
 
 The clock tree is most of the idle power, so the gates sit in one group next
 to the root of the ``core_clk`` tree, where a closed gate stops the largest
@@ -1069,7 +1074,7 @@ What the models decided
   after its slot is allocated, which the AXI round trip always gives.
 - A burst with an error response is written like any other and completes its
   tile, so a slot never keeps quads of the tile it held before. The error
-  bit and count are set, and the output pixels from that tile are undefined.
+  bit and count are set.
 - A probe that finds no slot it may take is not accepted, and the lookahead
   tries again.
 - A demand request that meets a prefetch fill keeps it at prefetch priority.
