@@ -604,8 +604,9 @@ The die is a 3:2 rectangle, wider than tall, sized for 54% utilization
 first estimate gave a core of about 283 x 189 um (section "Main sizes and
 margins"), and the first full synthesis gave 331.29 x 220.86 um (section "Die
 size"). That outline is fixed from RTL freeze on, as chip integration needs
-it, so the floorplan script takes it as given and reports the utilization
-that later RTL changes give.
+it. The floorplan script takes it as given and reports the starting
+utilization that later RTL changes give, and the floorplan check holds that
+figure to the band given in section "Die size".
 
 - The eight tile banks form one row along the north edge, as four mirrored
   pairs whose pin edges face a shared channel of about 10 um. Each channel
@@ -832,6 +833,24 @@ floorplan script sized the core for 38,201 um2 at 54%. The die is 331.29 x
 220.86 um, and the bank row and the mesh pairs then fit with room to spare.
 This outline (73,169 um2) is fixed at RTL freeze, and the planned size is
 corrected to 175,000 cells, which the sign-off limits allow 1.5 times.
+
+With the outline fixed, the starting utilization follows the cell area of
+each synthesis. The floorplan check therefore fails when it lies more than
+one percentage point from 54%, outside 53.0% to 55.0%. We chose one point
+for these reasons:
+
+- At the fixed core of 70,802 um2 one point is 708 um2 of standard cells,
+  about 5,700 cells at the 0.123 um2 mean cell size of the first full
+  synthesis. An RTL repair of 3,000 cells moves the figure by about half a
+  point, so repairs after the freeze stay inside the band.
+- Run 019 started at 54.0%, and its final database reached 57.6% (without
+  taps, fill and decap) with no global-route overflow and no detailed-route
+  violation. A start within one point of 54% keeps the placed design within
+  about one point of a design that is known to route at this outline.
+- A start outside the band means the outline is no longer the 3:2
+  rectangle at 54% that the requirements ask for. The RTL must then
+  shrink, or the outline be derived again with chip integration, before the
+  next layout run.
 
 =========================  ========  ===========
 Unit                       Cells     Area (um2)

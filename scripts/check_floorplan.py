@@ -7,6 +7,8 @@ import sys
 import odb
 
 DIE = (331.29, 220.86)    # outline fixed at RTL freeze
+START_UTILIZATION = 0.54
+START_TOLERANCE = 0.01    # one point, about 5,700 cells at the fixed core
 CORE_CHAINS = 15          # scan_in[0] to scan_in[14]
 CFG_CHAINS = 1            # scan_in[15]
 CHAIN_SPREAD = 0.10
@@ -98,8 +100,14 @@ def check_outline(block, floorplan):
                 if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith("CORE_WELLTAP")
                 and not inst.getMaster().isFiller() and not inst.getMaster().getName().startswith("DECAP"))
     placed = (cells + floorplan["macro_area_um2"]) / core_area
-    print(f"die {width:.2f} x {height:.2f} um, utilization {100 * start:.1f}% at the floorplan, "
-          f"{100 * placed:.1f}% placed (without taps, fill and decap)")
+    low = 100 * (START_UTILIZATION - START_TOLERANCE)
+    high = 100 * (START_UTILIZATION + START_TOLERANCE)
+    verdict = "FAIL" if abs(start - START_UTILIZATION) > START_TOLERANCE + 1e-9 else "PASS"
+    print(f"die {width:.2f} x {height:.2f} um, utilization {100 * start:.2f}% at the floorplan "
+          f"(limit {low:.1f}% to {high:.1f}%, {verdict}), {100 * placed:.1f}% placed "
+          f"(without taps, fill and decap)")
+    if verdict == "FAIL":
+        fail(f"utilization {100 * start:.2f}% at the floorplan is outside {low:.1f}% to {high:.1f}%")
 
 
 def check_macros(block, floorplan):
