@@ -23,9 +23,13 @@ module fakeram_256x128
    bit    [WORD_DEPTH-1:0]  corrupt;
    int                      index;
 
+   // Every word powers up as all ones, which fails the mesh parity check,
+   // so a read of a mesh word that was never written is counted.
    initial begin
       index = ldc_tb_pkg::register_macro($sformatf("%m"));
       corrupt = '0;
+      foreach (mem[i])
+         mem[i] = '1;
    end
 
    // A write stores the word, where the kit's model ORs it into the old one.

@@ -21,7 +21,7 @@ module ldc_axi_memory (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LATENCY = 150;
+  localparam int DEFAULT_LATENCY = 150;
   localparam int MAX_FRAMES = 8;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -44,6 +44,7 @@ module ldc_axi_memory (
   logic [31:0] frame_seed [MAX_FRAMES];
 
   // SETTINGS
+  int          latency;      // cycles from the address handshake to the first beat
   bit          stall;        // random gaps in R and random ARREADY
   logic [31:0] random_state;
   logic [1:0]  error_of_burst [int];   // burst number to injected response
@@ -171,7 +172,7 @@ module ldc_axi_memory (
     end
     burst.address = araddr;
     burst.id = arid;
-    burst.due = edges + 1 + LATENCY;
+    burst.due = edges + 1 + latency;
     burst.error = error_of_burst.exists(bursts) ? error_of_burst[bursts] : OKAY;
     burst.delayed = delay_armed && araddr == delay_address;
     if (burst.delayed) begin
@@ -214,6 +215,7 @@ module ldc_axi_memory (
 
   initial begin
     frames = 0;
+    latency = DEFAULT_LATENCY;
     stall = 1'b0;
     block_address = 1'b0;
     trace = 1'b0;

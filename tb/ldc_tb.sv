@@ -613,6 +613,7 @@ module ldc_tb;
     end
     for (int i = 0; i < WRITES_DEPTH; i++)
       writes[i] = FILE_END;
+    u_memory.frames = 0;
     $readmemh(path, writes);
     write_count = 0;
     while (write_count < WRITES_DEPTH && writes[write_count] != FILE_END)
@@ -792,6 +793,23 @@ module ldc_tb;
     return cycles > 0 ? 2.0 * u_stream.frame_beats / cycles : 0.0;
   endfunction
 
+  // A frame that never ends is cut by a core reset, so that the frames after
+  // it are still judged.
+  task automatic abandon_frame(input int frames, inout int counted);
+    logic [31:0] value;
+    reg_read(STATUS, value);
+    $display("frame %0d abandoned with STATUS 0x%08h", frames - 1, value);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_release();
+    core_cycles(8);
+    reg_write(ERROR_STATUS, 32'h3F);
+    reg_write(IRQ_STATUS, 32'h7);
+    u_stream.restart(frame_end(frames));
+    reg_read(FRAME_COUNT, value);
+    counted = int'(value[15:0]) - frames;
+  endtask
+
   task automatic test_hits();
     real rate;
     test_frames("hits");
@@ -830,6 +848,62 @@ module ldc_tb;
         fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated 1.6", frame, rate));
     end
     expect_quiet_end("fisheye");
+  endtask
+
+  // FRAME HAND-OVER
+  // Each narrow frame is followed by a one-beat frame from the other half,
+  // whose mesh fills only words 0 to 3 of it. The memory answers after 20
+  // cycles here, so a full fill queue of 32 bursts returns in 20 + 4 x 32 =
+  // 148 cycles, and the beat must come within four such round trips of its
+  // FRAME_CMD write. No read may reach a mesh word that was never written,
+  // and those words power up with bad parity.
+  localparam int HANDOVER_LATENCY = 20;
+  localparam int HANDOVER_CYCLES = 600;
+
+  task automatic test_smoke();
+    int          position;
+    int          frames;
+    int          frames_done;
+    int          counted;
+    int          saved_latency;
+    longint      start;
+    logic [47:0] marker;
+    logic [31:0] value;
+    test_frames("smoke");
+
+    load_case("handover");
+    saved_latency = u_memory.latency;
+    u_memory.latency = HANDOVER_LATENCY;
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+    frames_done = 0;
+    while (position < write_count) begin
+      run_next_block(position, frames, frames_done, $sformatf("narrow frame %0d", frames), counted);
+      run_block(position, marker, frames);
+      start = core_edges;
+      wait_beats(frame_end(frames), HANDOVER_CYCLES, $sformatf("frame %0d after a narrow frame", frames - 1));
+      frames_done = frames;
+      if (u_stream.index < frame_end(frames)) begin
+        abandon_frame(frames, counted);
+      end else begin
+        $display("frame %0d: its beat %0d cycles after FRAME_CMD", frames - 1, u_stream.last_beat_edge - start);
+        expect_frame_done(counted + frames_done, $sformatf("frame %0d after a narrow frame", frames - 1));
+        reg_expect(STATUS, 32'h0, $sformatf("STATUS after frame %0d", frames - 1), 32'h1FF);
+      end
+      reg_read(PARITY_COUNT, value);
+      if (value != 0) begin
+        fail($sformatf("PARITY_COUNT %0d after frame %0d: a mesh word that was never written was read",
+                       value, frames - 1));
+        reg_write(CONTROL, 32'h2);
+        reg_write(ERROR_STATUS, 32'h3F);
+        reg_write(IRQ_STATUS, 32'h7);
+      end
+    end
+    u_memory.latency = saved_latency;
+    expect_quiet_end("handover");
   endtask
 
   task automatic test_virus();
@@ -1751,7 +1825,8 @@ module ldc_tb;
       cases_root = "tests/cases";
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "smoke", "conflicts": test_frames(test_name);
+      "smoke":     test_smoke();
+      "conflicts": test_frames(test_name);
       "hits":      test_hits();
       "fisheye":   test_fisheye();
       "virus":     test_virus();

@@ -97,6 +97,10 @@ def vignetting(center_x, center_y, radius, coefficients):
     return shading
 
 
+def identity(x, y):
+    return x, y
+
+
 def random_gains(seed, low, high):
     def shading(vx, vy, sx, sy):
         return [low + (high - low) * noise(vx + 256, vy + 256, seed + c) for c in range(3)]
@@ -369,9 +373,6 @@ def case_hazards():
     # No displacement at 144 x 544 with 128-pixel stripes. The second stripe
     # (x = 128 to 143) uses tile column 8 only, while its widened probes reach
     # column 7 on every one of its 68 tile rows, more rows than tag entries.
-    def identity(x, y):
-        return x, y
-
     tall_source = ldc.SourceFrame(base=0x0E_0000_0000, stride=576, width=144, height=544,
                                   seed=0x0000BA11)
     tall = ldc.FrameParams(tall_source, 144, 544, 128, 7, 7, 4, 1)
@@ -394,8 +395,29 @@ def case_hazards():
                             [Frame(first, tail_mesh), Frame(second, tail_mesh)]])
 
 
+def case_handover():
+    # Narrow first frames whose lookahead is still inside a line when the
+    # frame completes, each followed by a one-beat frame from the other half.
+    # The second frame's mesh fills only words 0 to 3 of half 1. Which first
+    # frames leave the lookahead behind depends on the memory latency, and
+    # these do at 20 cycles.
+    source = ldc.SourceFrame(base=0x00_0400_0000, stride=512, width=128, height=64,
+                             seed=0x00004A0D)
+    second = Frame(ldc.FrameParams(source, 2, 1, 2, 3, 3, 3, 1), build_mesh(3, 2, 3, 3, identity))
+    firsts = [(22, 136, 4, 3, 7), (18, 67, 4, 4, 6), (10, 123, 10, 3, 7)]
+    blocks = []
+    for width, height, stripe, pitch_x_log2, pitch_y_log2 in firsts:
+        params = ldc.FrameParams(source, width, height, stripe, pitch_x_log2, pitch_y_log2,
+                                 ((width - 1) >> pitch_x_log2) + 3, 0)
+        mesh = build_mesh(params.mesh_columns, params.mesh_rows(), pitch_x_log2, pitch_y_log2,
+                          identity)
+        blocks += [[Frame(params, mesh)], [second]]
+    return Case("handover", blocks)
+
+
 CASES = [case_smoke, case_hits, case_fisheye, case_virus, case_conflicts,
-         case_stall, case_resets, case_errors, case_registers, case_hazards]
+         case_stall, case_resets, case_errors, case_registers, case_hazards,
+         case_handover]
 
 
 # FILES
