@@ -817,6 +817,58 @@ module ldc_tb;
     $display("FIGURE hit_pixels_per_cycle %0.4f", rate);
     if (rate < 2.0)
       fail($sformatf("hits: %0.4f pixels per cycle over the last frame, below 2.0", rate));
+    test_wide();
+  endtask
+
+  // WIDEST STRIPES
+  // Every pixel of these lines reads the one tile of a 16 x 8 source, so
+  // once a frame has started its beats come at the hit rate. The beats of a
+  // frame must span at most an eighth more cycles than there are beats, and
+  // the frame must end within 20,000 cycles of its FRAME_CMD write.
+  localparam int WIDE_LATENCY = 20;
+  localparam int WIDE_WAIT_CYCLES = 20_000;
+
+  task automatic test_wide();
+    int          position;
+    int          frames;
+    int          frames_done;
+    int          counted;
+    int          saved_latency;
+    longint      start;
+    longint      span;
+    logic [47:0] marker;
+    logic [31:0] value;
+    load_case("wide");
+    saved_latency = u_memory.latency;
+    u_memory.latency = WIDE_LATENCY;
+    u_memory.clear_counts();
+    u_stream.clear_counts();
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+    frames_done = 0;
+    while (position < write_count) begin
+      run_block(position, marker, frames);
+      start = core_edges;
+      wait_beats(frame_end(frames), WIDE_WAIT_CYCLES,
+                 $sformatf("wide frame %0d, beats %0d to %0d", frames - 1, frame_start[frames - 1], frame_end(frames) - 1));
+      frames_done = frames;
+      if (u_stream.index < frame_end(frames)) begin
+        abandon_frame(frames, counted);
+        continue;
+      end
+      span = u_stream.last_beat_edge - u_stream.frame_first_edge + 1;
+      $display("wide frame %0d: %0d beats in %0d cycles, first beat %0d cycles after FRAME_CMD",
+               frames - 1, u_stream.frame_beats, span, u_stream.frame_first_edge - start);
+      if (8 * span > 9 * longint'(u_stream.frame_beats))
+        fail($sformatf("wide frame %0d: %0d beats took %0d cycles, more than %0d",
+                       frames - 1, u_stream.frame_beats, span, 9 * u_stream.frame_beats / 8));
+      expect_frame_done(counted + frames_done, $sformatf("wide frame %0d", frames - 1));
+    end
+    u_memory.latency = saved_latency;
+    expect_quiet_end("wide");
   endtask
 
   // Both frames read about one source pixel per output pixel in stripes of

@@ -415,9 +415,20 @@ def case_handover():
     return Case("handover", blocks)
 
 
+def case_wide():
+    # Lines of 4,090 and 4,094 pixels from one tile, the widest stripes that
+    # STRIPE_WIDTH allows.
+    source = ldc.SourceFrame(base=0x01_0000_0000, stride=64, width=16, height=8,
+                             seed=0x0000A1DE)
+    mesh = build_mesh(258, 2, 4, 3, identity)
+    single = ldc.FrameParams(source, 4090, 1, 4090, 4, 3, 258, 0)
+    double = ldc.FrameParams(source, 4094, 1, 4092, 4, 3, 258, 0)
+    return Case("wide", [[Frame(single, mesh)], [Frame(double, mesh)]])
+
+
 CASES = [case_smoke, case_hits, case_fisheye, case_virus, case_conflicts,
          case_stall, case_resets, case_errors, case_registers, case_hazards,
-         case_handover]
+         case_handover, case_wide]
 
 
 # FILES
