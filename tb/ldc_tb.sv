@@ -1575,6 +1575,101 @@ module ldc_tb;
       fail("the write with BREADY low completed through a cfg reset");
     core_cycles(8);
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a cfg reset with a write response waiting");
+
+    test_mesh_in_core_reset();
+  endtask
+
+  // MESH ACCESS IN A CORE RESET
+  // The mesh store is core logic, so while the core domain is in reset a
+  // mesh access gets SLVERR and changes neither the word nor the staging
+  // register, and the port is free for the next transaction at once. Each
+  // access must end within 12 cfg cycles of being offered, and the ID read
+  // offered one cfg cycle behind the mesh write within 12 of its own. The
+  // write that completes the staged word is presented for the first cycle
+  // after the reset and must be stored.
+  localparam int CORE_RESET_CYCLES = 3000;
+  localparam int ACCESS_CFG_CYCLES = 12;
+
+  task automatic timed_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [1:0] want, input string what, output logic [31:0] value);
+    longint     start;
+    logic [1:0] response;
+    bit         aborted;
+    start = core_edges;
+    if (write)
+      u_host.write(address, data, 4'hF, response, aborted);
+    else
+      u_host.read(address, value, response, aborted);
+    $display("%s: response %0d after %0d cfg cycles", what, response, (core_edges - start) / 2);
+    if (aborted)
+      fail($sformatf("%s: no response", what));
+    else if (response != want)
+      fail($sformatf("%s: response %0d, expected %0d", what, response, want));
+    if (core_edges - start > 2 * ACCESS_CFG_CYCLES)
+      fail($sformatf("%s: answered after %0d cfg cycles, more than %0d",
+                     what, (core_edges - start) / 2, ACCESS_CFG_CYCLES));
+  endtask
+
+  task automatic test_mesh_in_core_reset();
+    longint       fall;
+    bit           accesses_done;
+    logic [31:0]  value;
+    logic [31:0]  id_value;
+    logic [127:0] staged;
+    mesh_write_word(1, 77, 128'h0F1E_2D3C_4B5A_6978_8796_A5B4_C3D2_E1F0);
+    staged = 128'h1357_9BDF_2468_ACE0_FDB9_7531_0ECA_8642;
+    for (int lane = 0; lane < 3; lane++) begin
+      reg_write(mesh_address(1, 78, lane), staged[32 * lane +: 32]);
+      note_mesh_write(mesh_address(1, 78, lane), staged[32 * lane +: 32]);
+    end
+    reg_write(IRQ_STATUS, 32'h7);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fall = core_edges;
+    accesses_done = 1'b0;
+    fork
+      begin
+        while (core_edges - fall < CORE_RESET_CYCLES)
+          @(negedge core_clk);
+        before_cfg_edge();
+        core_rst_n = 1'b1;
+      end
+      begin
+        core_cycles(20);
+        fork
+          timed_access(1'b1, mesh_address(1, 77, 3), 32'h1234_5678, SLVERR, "mesh write in a core reset", value);
+          begin
+            before_cfg_edge();
+            timed_access(1'b0, ID, 32'h0, OKAY, "ID read behind it", id_value);
+          end
+        join
+        if (id_value !== ID_VALUE)
+          fail($sformatf("ID read behind a mesh write in a core reset: 0x%08h", id_value));
+        if (core_rst_n) begin
+          fail("the core reset ended before the mesh read and the staging write in it");
+        end else begin
+          timed_access(1'b0, mesh_address(1, 77, 0), 32'h0, SLVERR, "mesh read in a core reset", value);
+          timed_access(1'b1, mesh_address(1, 78, 0), 32'hFFFF_FFFF, SLVERR, "staging write in a core reset", value);
+        end
+        accesses_done = 1'b1;
+      end
+    join_any
+
+    // first cycle after the reset
+    wait (core_rst_n);
+    @(posedge core_clk);
+    if (!accesses_done) begin
+      fail("the accesses made in the core reset still held the port when it ended");
+      wait (accesses_done);
+    end
+    reg_write(mesh_address(1, 78, 3), staged[127:96]);
+    note_mesh_write(mesh_address(1, 78, 3), staged[127:96]);
+    mesh_expect_word(1, 77, "word after a refused mesh write in a core reset");
+    mesh_expect_word(1, 78, "word staged before a core reset and stored in the first cycle after it");
+    reg_expect(ERROR_STATUS, 32'h0, "ERROR_STATUS after mesh accesses in a core reset");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after mesh accesses in a core reset");
+    reg_expect(STATUS, 32'h0, "STATUS after mesh accesses in a core reset", 32'h1FF);
   endtask
 
   // Follows the ports of a domain over the edges after its reset pin fell.
