@@ -50,7 +50,7 @@ module ldc_tb;
   localparam logic [63:0] NO_LINE         = 64'hFFFF_FFFF_FFFF_FFFF;
 
   localparam int WRITES_DEPTH = 16384;
-  localparam int EXPECT_DEPTH = 65536;
+  localparam int EXPECT_DEPTH = 524288;
   localparam int ERROR_LIMIT  = 40;
 
   // CLOCKS
@@ -279,11 +279,13 @@ module ldc_tb;
   endtask
 
   // WATCHDOG
+  // The fisheye run streams three full-height stripes, about 600,000 cycles
+  // at 1.4 pixels per cycle.
   longint watchdog_cycles;
 
   initial begin
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 400_000;
+      watchdog_cycles = $test$plusargs("test=fisheye") ? 1_500_000 : 400_000;
     wait (period_ns > 0.0);
     #(period_ns * watchdog_cycles);
     fail($sformatf("watchdog: the run did not end in %0d core cycles", watchdog_cycles));
@@ -871,33 +873,45 @@ module ldc_tb;
     expect_quiet_end("wide");
   endtask
 
-  // Both frames read about one source pixel per output pixel in stripes of
-  // up to 128 pixels, so both must reach the rated rate. The displacement of
-  // the second one changes from one mesh word to the next, so its rate also
-  // depends on the lookahead reading the right words.
+  // Every frame reads about one source pixel per output pixel in stripes of
+  // up to 128 pixels, so each must reach the rated rate. The sustained figure
+  // is the lowest of the three full-height stripes of the reference frame.
+  // The displacement of the sheared frame changes from one mesh word to the
+  // next, so its rate also depends on the lookahead reading the right words.
+  localparam int FISHEYE_FRAMES = 5;
+  localparam real RATED_PIXELS_PER_CYCLE = 1.6;
+
   task automatic test_fisheye();
     real    rate;
+    real    lowest;
     int     position;
     int     frames;
     int     frames_done;
-    string  figures [2];
-    figures = '{"sustained_pixels_per_cycle", "sheared_pixels_per_cycle"};
+    string  figures [FISHEYE_FRAMES];
+    figures = '{"window_pixels_per_cycle", "stripe_0_pixels_per_cycle", "stripe_1792_pixels_per_cycle",
+                "stripe_3712_pixels_per_cycle", "sheared_pixels_per_cycle"};
     power_up();
     load_case("fisheye");
-    if (frame_start.size() != 2)
-      fail("the fisheye case must hold two frames");
+    if (frame_start.size() != FISHEYE_FRAMES)
+      fail($sformatf("the fisheye case must hold %0d frames", FISHEYE_FRAMES));
     reg_write(IRQ_ENABLE, IRQ_FRAME | IRQ_ERROR | IRQ_BIST);
     u_memory.clear_counts();
     u_stream.clear_counts();
     position = 0;
     frames = 0;
     frames_done = 0;
-    for (int frame = 0; frame < 2; frame++) begin
+    lowest = 2.0;
+    for (int frame = 0; frame < FISHEYE_FRAMES; frame++) begin
       run_next_block(position, frames, frames_done, figures[frame]);
       rate = frame_pixels_per_cycle();
       $display("FIGURE %s %0.4f", figures[frame], rate);
-      if (rate < 1.6)
-        fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated 1.6", frame, rate));
+      if (rate < RATED_PIXELS_PER_CYCLE)
+        fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated %0.1f",
+                       frame, rate, RATED_PIXELS_PER_CYCLE));
+      if (frame >= 1 && frame <= 3 && rate < lowest)
+        lowest = rate;
+      if (frame == 3)
+        $display("FIGURE sustained_pixels_per_cycle %0.4f", lowest);
     end
     expect_quiet_end("fisheye");
   endtask

@@ -54,11 +54,13 @@ def noise(a, b, seed):
     return ldc.source_pixel(a, b, seed) / float(1 << 30)
 
 
-def build_mesh(columns, rows, pitch_x_log2, pitch_y_log2, mapping, shading=None):
-    """Mesh words for a mapping from output to source coordinates, in pixels."""
+def build_mesh(columns, rows, pitch_x_log2, pitch_y_log2, mapping, shading=None, first_column=0):
+    """Mesh words for a mapping from output to source coordinates, in pixels.
+    With first_column, the words hold that column of a larger mesh and the
+    columns to its right."""
     pitch_x = 1 << pitch_x_log2
     pitch_y = 1 << pitch_y_log2
-    row, column = np.mgrid[0:rows, 0:columns]
+    row, column = np.mgrid[0:rows, first_column:first_column + columns]
     vx = column * pitch_x - (row & 1) * (pitch_x // 2)
     vy = row * pitch_y
     sx, sy = mapping(vx.astype(float), vy.astype(float))
@@ -149,9 +151,9 @@ def fisheye_shading(vx, vy, sx, sy):
     return gains
 
 
-def fisheye_mesh():
-    return build_mesh(FISHEYE_COLUMNS, FISHEYE_ROWS, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
-                      fisheye_mapping, fisheye_shading)
+def fisheye_mesh(columns=FISHEYE_COLUMNS, first_column=0):
+    return build_mesh(columns, FISHEYE_ROWS, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
+                      fisheye_mapping, fisheye_shading, first_column)
 
 
 def fisheye_strengths():
@@ -194,11 +196,61 @@ def case_hits():
     return Case("hits", [[Frame(params, mesh)]])
 
 
+# Full-height stripes of the reference frame at its left edge, its middle and
+# its right edge, each run as a frame of its own.
+FISHEYE_STRIPES = (0, 1792, 3712)
+FISHEYE_STRIPE_WIDTH = 128
+
+# A 16-bit dx holds at most 2,047 pixels, so a stripe's mesh carries at most
+# this much of its offset from the left edge, and the source base the rest.
+# The base must stay more than a tile column left of the stripe's source
+# points, because probes are clipped to the source frame.
+FISHEYE_STRIPE_DX = 1792
+
+
+def offset_mesh(words, dx_pixels):
+    """The mesh words with every vertex's dx grown by a whole number of pixels."""
+    shifted = []
+    for word in words:
+        value = 0
+        for part in range(2):
+            dx, dy, gain_r, gain_g, gain_b = ldc.unpack_vertex(word >> (64 * part) & ((1 << 64) - 1))
+            value |= ldc.pack_vertex(dx + 16 * dx_pixels, dy, gain_r, gain_g, gain_b) << (64 * part)
+        shifted.append(value)
+    return shifted
+
+
+def fisheye_stripe(left, source_frames):
+    """Output columns left to left + 127 of the reference frame as a frame of
+    its own. Its vertices are those of the reference mesh from column
+    left / 128 on, odd rows offset as there, and every source point is the
+    reference frame's. Part of the offset is in dx and the rest moves the
+    source base, by a multiple of 16 pixels, so the stripe reads the same
+    tiles at the same alignment."""
+    first_column = left >> FISHEYE_PITCH_LOG2
+    columns = ((FISHEYE_STRIPE_WIDTH - 1) >> FISHEYE_PITCH_LOG2) + 3
+    dx_pixels = min(left, FISHEYE_STRIPE_DX)
+    base_pixels = left - dx_pixels
+    source = source_frames[base_pixels]
+    params = ldc.FrameParams(source, FISHEYE_STRIPE_WIDTH, FISHEYE_HEIGHT, FISHEYE_STRIPE_WIDTH,
+                             FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2, columns, 1,
+                             **fisheye_strengths())
+    return Frame(params, offset_mesh(fisheye_mesh(columns, first_column), dx_pixels))
+
+
 def case_fisheye():
     source = ldc.SourceFrame(base=0x04_0000_0000, stride=4 * FISHEYE_WIDTH,
                              width=FISHEYE_WIDTH, height=FISHEYE_HEIGHT, seed=0x0000F15E)
     params = ldc.FrameParams(source, 128, 96, 128, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
                              FISHEYE_COLUMNS, 0, **fisheye_strengths())
+
+    # A stripe whose source base is moved reads a source frame of its own,
+    # because the memory model's pixels follow each frame's base.
+    moved = ldc.SourceFrame(base=0x04_4000_0000 + 4 * (FISHEYE_STRIPES[-1] - FISHEYE_STRIPE_DX),
+                            stride=4 * FISHEYE_WIDTH, width=FISHEYE_WIDTH, height=FISHEYE_HEIGHT,
+                            seed=0x0000F160)
+    source_frames = {0: source, FISHEYE_STRIPES[-1] - FISHEYE_STRIPE_DX: moved}
+    stripes = [[fisheye_stripe(left, source_frames)] for left in FISHEYE_STRIPES]
 
     # Source scale near one at pitch 8 with a displacement that grows along
     # and across the lines, so that every mesh word of a line holds other
@@ -211,7 +263,7 @@ def case_fisheye():
     sheared_mesh = build_mesh(19, 9, 3, 3, shear,
                               vignetting(64.0, 32.0, 80.0, ((0.15, 0.0), (0.10, 0.0), (0.20, 0.0))))
     sheared = ldc.FrameParams(sheared_source, 128, 64, 64, 3, 3, 19, 1)
-    return Case("fisheye", [[Frame(params, fisheye_mesh())], [Frame(sheared, sheared_mesh)]],
+    return Case("fisheye", [[Frame(params, fisheye_mesh())]] + stripes + [[Frame(sheared, sheared_mesh)]],
                 mesh_file=True)
 
 
