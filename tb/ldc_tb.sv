@@ -50,7 +50,7 @@ module ldc_tb;
   localparam logic [63:0] NO_LINE         = 64'hFFFF_FFFF_FFFF_FFFF;
 
   localparam int WRITES_DEPTH = 16384;
-  localparam int EXPECT_DEPTH = 65536;
+  localparam int EXPECT_DEPTH = 524288;
   localparam int ERROR_LIMIT  = 40;
 
   // CLOCKS
@@ -279,11 +279,13 @@ module ldc_tb;
   endtask
 
   // WATCHDOG
+  // The fisheye run streams three full-height stripes, about 600,000 cycles
+  // at 1.4 pixels per cycle.
   longint watchdog_cycles;
 
   initial begin
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 400_000;
+      watchdog_cycles = $test$plusargs("test=fisheye") ? 1_500_000 : 400_000;
     wait (period_ns > 0.0);
     #(period_ns * watchdog_cycles);
     fail($sformatf("watchdog: the run did not end in %0d core cycles", watchdog_cycles));
@@ -613,6 +615,7 @@ module ldc_tb;
     end
     for (int i = 0; i < WRITES_DEPTH; i++)
       writes[i] = FILE_END;
+    u_memory.frames = 0;
     $readmemh(path, writes);
     write_count = 0;
     while (write_count < WRITES_DEPTH && writes[write_count] != FILE_END)
@@ -792,6 +795,23 @@ module ldc_tb;
     return cycles > 0 ? 2.0 * u_stream.frame_beats / cycles : 0.0;
   endfunction
 
+  // A frame that never ends is cut by a core reset, so that the frames after
+  // it are still judged.
+  task automatic abandon_frame(input int frames, inout int counted);
+    logic [31:0] value;
+    reg_read(STATUS, value);
+    $display("frame %0d abandoned with STATUS 0x%08h", frames - 1, value);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_release();
+    core_cycles(8);
+    reg_write(ERROR_STATUS, 32'h3F);
+    reg_write(IRQ_STATUS, 32'h7);
+    u_stream.restart(frame_end(frames));
+    reg_read(FRAME_COUNT, value);
+    counted = int'(value[15:0]) - frames;
+  endtask
+
   task automatic test_hits();
     real rate;
     test_frames("hits");
@@ -799,37 +819,157 @@ module ldc_tb;
     $display("FIGURE hit_pixels_per_cycle %0.4f", rate);
     if (rate < 2.0)
       fail($sformatf("hits: %0.4f pixels per cycle over the last frame, below 2.0", rate));
+    test_wide();
   endtask
 
-  // Both frames read about one source pixel per output pixel in stripes of
-  // up to 128 pixels, so both must reach the rated rate. The displacement of
-  // the second one changes from one mesh word to the next, so its rate also
-  // depends on the lookahead reading the right words.
+  // WIDEST STRIPES
+  // Every pixel of these lines reads the one tile of a 16 x 8 source, so
+  // once a frame has started its beats come at the hit rate. The beats of a
+  // frame must span at most an eighth more cycles than there are beats, and
+  // the frame must end within 20,000 cycles of its FRAME_CMD write.
+  localparam int WIDE_LATENCY = 20;
+  localparam int WIDE_WAIT_CYCLES = 20_000;
+
+  task automatic test_wide();
+    int          position;
+    int          frames;
+    int          frames_done;
+    int          counted;
+    int          saved_latency;
+    longint      start;
+    longint      span;
+    logic [47:0] marker;
+    logic [31:0] value;
+    load_case("wide");
+    saved_latency = u_memory.latency;
+    u_memory.latency = WIDE_LATENCY;
+    u_memory.clear_counts();
+    u_stream.clear_counts();
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+    frames_done = 0;
+    while (position < write_count) begin
+      run_block(position, marker, frames);
+      start = core_edges;
+      wait_beats(frame_end(frames), WIDE_WAIT_CYCLES,
+                 $sformatf("wide frame %0d, beats %0d to %0d", frames - 1, frame_start[frames - 1], frame_end(frames) - 1));
+      frames_done = frames;
+      if (u_stream.index < frame_end(frames)) begin
+        abandon_frame(frames, counted);
+        continue;
+      end
+      span = u_stream.last_beat_edge - u_stream.frame_first_edge + 1;
+      $display("wide frame %0d: %0d beats in %0d cycles, first beat %0d cycles after FRAME_CMD",
+               frames - 1, u_stream.frame_beats, span, u_stream.frame_first_edge - start);
+      if (8 * span > 9 * longint'(u_stream.frame_beats))
+        fail($sformatf("wide frame %0d: %0d beats took %0d cycles, more than %0d",
+                       frames - 1, u_stream.frame_beats, span, 9 * u_stream.frame_beats / 8));
+      expect_frame_done(counted + frames_done, $sformatf("wide frame %0d", frames - 1));
+    end
+    u_memory.latency = saved_latency;
+    expect_quiet_end("wide");
+  endtask
+
+  // Every frame reads about one source pixel per output pixel in stripes of
+  // up to 128 pixels, so each must reach the rated rate. The sustained figure
+  // is the lowest of the three full-height stripes of the reference frame.
+  // The displacement of the sheared frame changes from one mesh word to the
+  // next, so its rate also depends on the lookahead reading the right words.
+  localparam int FISHEYE_FRAMES = 5;
+  localparam real RATED_PIXELS_PER_CYCLE = 1.6;
+
   task automatic test_fisheye();
     real    rate;
+    real    lowest;
     int     position;
     int     frames;
     int     frames_done;
-    string  figures [2];
-    figures = '{"sustained_pixels_per_cycle", "sheared_pixels_per_cycle"};
+    string  figures [FISHEYE_FRAMES];
+    figures = '{"window_pixels_per_cycle", "stripe_0_pixels_per_cycle", "stripe_1792_pixels_per_cycle",
+                "stripe_3712_pixels_per_cycle", "sheared_pixels_per_cycle"};
     power_up();
     load_case("fisheye");
-    if (frame_start.size() != 2)
-      fail("the fisheye case must hold two frames");
+    if (frame_start.size() != FISHEYE_FRAMES)
+      fail($sformatf("the fisheye case must hold %0d frames", FISHEYE_FRAMES));
     reg_write(IRQ_ENABLE, IRQ_FRAME | IRQ_ERROR | IRQ_BIST);
     u_memory.clear_counts();
     u_stream.clear_counts();
     position = 0;
     frames = 0;
     frames_done = 0;
-    for (int frame = 0; frame < 2; frame++) begin
+    lowest = 2.0;
+    for (int frame = 0; frame < FISHEYE_FRAMES; frame++) begin
       run_next_block(position, frames, frames_done, figures[frame]);
       rate = frame_pixels_per_cycle();
       $display("FIGURE %s %0.4f", figures[frame], rate);
-      if (rate < 1.6)
-        fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated 1.6", frame, rate));
+      if (rate < RATED_PIXELS_PER_CYCLE)
+        fail($sformatf("fisheye frame %0d: %0.4f pixels per cycle, below the rated %0.1f",
+                       frame, rate, RATED_PIXELS_PER_CYCLE));
+      if (frame >= 1 && frame <= 3 && rate < lowest)
+        lowest = rate;
+      if (frame == 3)
+        $display("FIGURE sustained_pixels_per_cycle %0.4f", lowest);
     end
     expect_quiet_end("fisheye");
+  endtask
+
+  // FRAME HAND-OVER
+  // Each narrow frame is followed by a one-beat frame from the other half,
+  // whose mesh fills only words 0 to 3 of it. The memory answers after 20
+  // cycles here, so a full fill queue of 32 bursts returns in 20 + 4 x 32 =
+  // 148 cycles, and the beat must come within four such round trips of its
+  // FRAME_CMD write. No read may reach a mesh word that was never written,
+  // and those words power up with bad parity.
+  localparam int HANDOVER_LATENCY = 20;
+  localparam int HANDOVER_CYCLES = 600;
+
+  task automatic test_smoke();
+    int          position;
+    int          frames;
+    int          frames_done;
+    int          counted;
+    int          saved_latency;
+    longint      start;
+    logic [47:0] marker;
+    logic [31:0] value;
+    test_frames("smoke");
+
+    load_case("handover");
+    saved_latency = u_memory.latency;
+    u_memory.latency = HANDOVER_LATENCY;
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+    frames_done = 0;
+    while (position < write_count) begin
+      run_next_block(position, frames, frames_done, $sformatf("narrow frame %0d", frames), counted);
+      run_block(position, marker, frames);
+      start = core_edges;
+      wait_beats(frame_end(frames), HANDOVER_CYCLES, $sformatf("frame %0d after a narrow frame", frames - 1));
+      frames_done = frames;
+      if (u_stream.index < frame_end(frames)) begin
+        abandon_frame(frames, counted);
+      end else begin
+        $display("frame %0d: its beat %0d cycles after FRAME_CMD", frames - 1, u_stream.last_beat_edge - start);
+        expect_frame_done(counted + frames_done, $sformatf("frame %0d after a narrow frame", frames - 1));
+        reg_expect(STATUS, 32'h0, $sformatf("STATUS after frame %0d", frames - 1), 32'h1FF);
+      end
+      reg_read(PARITY_COUNT, value);
+      if (value != 0) begin
+        fail($sformatf("PARITY_COUNT %0d after frame %0d: a mesh word that was never written was read",
+                       value, frames - 1));
+        reg_write(CONTROL, 32'h2);
+        reg_write(ERROR_STATUS, 32'h3F);
+        reg_write(IRQ_STATUS, 32'h7);
+      end
+    end
+    u_memory.latency = saved_latency;
+    expect_quiet_end("handover");
   endtask
 
   task automatic test_virus();
@@ -1449,6 +1589,101 @@ module ldc_tb;
       fail("the write with BREADY low completed through a cfg reset");
     core_cycles(8);
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a cfg reset with a write response waiting");
+
+    test_mesh_in_core_reset();
+  endtask
+
+  // MESH ACCESS IN A CORE RESET
+  // The mesh store is core logic, so while the core domain is in reset a
+  // mesh access gets SLVERR and changes neither the word nor the staging
+  // register, and the port is free for the next transaction at once. Each
+  // access must end within 12 cfg cycles of being offered, and the ID read
+  // offered one cfg cycle behind the mesh write within 12 of its own. The
+  // write that completes the staged word is presented for the first cycle
+  // after the reset and must be stored.
+  localparam int CORE_RESET_CYCLES = 3000;
+  localparam int ACCESS_CFG_CYCLES = 12;
+
+  task automatic timed_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [1:0] want, input string what, output logic [31:0] value);
+    longint     start;
+    logic [1:0] response;
+    bit         aborted;
+    start = core_edges;
+    if (write)
+      u_host.write(address, data, 4'hF, response, aborted);
+    else
+      u_host.read(address, value, response, aborted);
+    $display("%s: response %0d after %0d cfg cycles", what, response, (core_edges - start) / 2);
+    if (aborted)
+      fail($sformatf("%s: no response", what));
+    else if (response != want)
+      fail($sformatf("%s: response %0d, expected %0d", what, response, want));
+    if (core_edges - start > 2 * ACCESS_CFG_CYCLES)
+      fail($sformatf("%s: answered after %0d cfg cycles, more than %0d",
+                     what, (core_edges - start) / 2, ACCESS_CFG_CYCLES));
+  endtask
+
+  task automatic test_mesh_in_core_reset();
+    longint       fall;
+    bit           accesses_done;
+    logic [31:0]  value;
+    logic [31:0]  id_value;
+    logic [127:0] staged;
+    mesh_write_word(1, 77, 128'h0F1E_2D3C_4B5A_6978_8796_A5B4_C3D2_E1F0);
+    staged = 128'h1357_9BDF_2468_ACE0_FDB9_7531_0ECA_8642;
+    for (int lane = 0; lane < 3; lane++) begin
+      reg_write(mesh_address(1, 78, lane), staged[32 * lane +: 32]);
+      note_mesh_write(mesh_address(1, 78, lane), staged[32 * lane +: 32]);
+    end
+    reg_write(IRQ_STATUS, 32'h7);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fall = core_edges;
+    accesses_done = 1'b0;
+    fork
+      begin
+        while (core_edges - fall < CORE_RESET_CYCLES)
+          @(negedge core_clk);
+        before_cfg_edge();
+        core_rst_n = 1'b1;
+      end
+      begin
+        core_cycles(20);
+        fork
+          timed_access(1'b1, mesh_address(1, 77, 3), 32'h1234_5678, SLVERR, "mesh write in a core reset", value);
+          begin
+            before_cfg_edge();
+            timed_access(1'b0, ID, 32'h0, OKAY, "ID read behind it", id_value);
+          end
+        join
+        if (id_value !== ID_VALUE)
+          fail($sformatf("ID read behind a mesh write in a core reset: 0x%08h", id_value));
+        if (core_rst_n) begin
+          fail("the core reset ended before the mesh read and the staging write in it");
+        end else begin
+          timed_access(1'b0, mesh_address(1, 77, 0), 32'h0, SLVERR, "mesh read in a core reset", value);
+          timed_access(1'b1, mesh_address(1, 78, 0), 32'hFFFF_FFFF, SLVERR, "staging write in a core reset", value);
+        end
+        accesses_done = 1'b1;
+      end
+    join_any
+
+    // first cycle after the reset
+    wait (core_rst_n);
+    @(posedge core_clk);
+    if (!accesses_done) begin
+      fail("the accesses made in the core reset still held the port when it ended");
+      wait (accesses_done);
+    end
+    reg_write(mesh_address(1, 78, 3), staged[127:96]);
+    note_mesh_write(mesh_address(1, 78, 3), staged[127:96]);
+    mesh_expect_word(1, 77, "word after a refused mesh write in a core reset");
+    mesh_expect_word(1, 78, "word staged before a core reset and stored in the first cycle after it");
+    reg_expect(ERROR_STATUS, 32'h0, "ERROR_STATUS after mesh accesses in a core reset");
+    reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after mesh accesses in a core reset");
+    reg_expect(STATUS, 32'h0, "STATUS after mesh accesses in a core reset", 32'h1FF);
   endtask
 
   // Follows the ports of a domain over the edges after its reset pin fell.
@@ -1751,7 +1986,8 @@ module ldc_tb;
       cases_root = "tests/cases";
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "smoke", "conflicts": test_frames(test_name);
+      "smoke":     test_smoke();
+      "conflicts": test_frames(test_name);
       "hits":      test_hits();
       "fisheye":   test_fisheye();
       "virus":     test_virus();

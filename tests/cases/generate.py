@@ -54,11 +54,13 @@ def noise(a, b, seed):
     return ldc.source_pixel(a, b, seed) / float(1 << 30)
 
 
-def build_mesh(columns, rows, pitch_x_log2, pitch_y_log2, mapping, shading=None):
-    """Mesh words for a mapping from output to source coordinates, in pixels."""
+def build_mesh(columns, rows, pitch_x_log2, pitch_y_log2, mapping, shading=None, first_column=0):
+    """Mesh words for a mapping from output to source coordinates, in pixels.
+    With first_column, the words hold that column of a larger mesh and the
+    columns to its right."""
     pitch_x = 1 << pitch_x_log2
     pitch_y = 1 << pitch_y_log2
-    row, column = np.mgrid[0:rows, 0:columns]
+    row, column = np.mgrid[0:rows, first_column:first_column + columns]
     vx = column * pitch_x - (row & 1) * (pitch_x // 2)
     vy = row * pitch_y
     sx, sy = mapping(vx.astype(float), vy.astype(float))
@@ -95,6 +97,10 @@ def vignetting(center_x, center_y, radius, coefficients):
             gains.append(1 + a * rho2 + b * rho2 * rho2)
         return gains
     return shading
+
+
+def identity(x, y):
+    return x, y
 
 
 def random_gains(seed, low, high):
@@ -145,9 +151,9 @@ def fisheye_shading(vx, vy, sx, sy):
     return gains
 
 
-def fisheye_mesh():
-    return build_mesh(FISHEYE_COLUMNS, FISHEYE_ROWS, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
-                      fisheye_mapping, fisheye_shading)
+def fisheye_mesh(columns=FISHEYE_COLUMNS, first_column=0):
+    return build_mesh(columns, FISHEYE_ROWS, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
+                      fisheye_mapping, fisheye_shading, first_column)
 
 
 def fisheye_strengths():
@@ -190,11 +196,61 @@ def case_hits():
     return Case("hits", [[Frame(params, mesh)]])
 
 
+# Full-height stripes of the reference frame at its left edge, its middle and
+# its right edge, each run as a frame of its own.
+FISHEYE_STRIPES = (0, 1792, 3712)
+FISHEYE_STRIPE_WIDTH = 128
+
+# A 16-bit dx holds at most 2,047 pixels, so a stripe's mesh carries at most
+# this much of its offset from the left edge, and the source base the rest.
+# The base must stay more than a tile column left of the stripe's source
+# points, because probes are clipped to the source frame.
+FISHEYE_STRIPE_DX = 1792
+
+
+def offset_mesh(words, dx_pixels):
+    """The mesh words with every vertex's dx grown by a whole number of pixels."""
+    shifted = []
+    for word in words:
+        value = 0
+        for part in range(2):
+            dx, dy, gain_r, gain_g, gain_b = ldc.unpack_vertex(word >> (64 * part) & ((1 << 64) - 1))
+            value |= ldc.pack_vertex(dx + 16 * dx_pixels, dy, gain_r, gain_g, gain_b) << (64 * part)
+        shifted.append(value)
+    return shifted
+
+
+def fisheye_stripe(left, source_frames):
+    """Output columns left to left + 127 of the reference frame as a frame of
+    its own. Its vertices are those of the reference mesh from column
+    left / 128 on, odd rows offset as there, and every source point is the
+    reference frame's. Part of the offset is in dx and the rest moves the
+    source base, by a multiple of 16 pixels, so the stripe reads the same
+    tiles at the same alignment."""
+    first_column = left >> FISHEYE_PITCH_LOG2
+    columns = ((FISHEYE_STRIPE_WIDTH - 1) >> FISHEYE_PITCH_LOG2) + 3
+    dx_pixels = min(left, FISHEYE_STRIPE_DX)
+    base_pixels = left - dx_pixels
+    source = source_frames[base_pixels]
+    params = ldc.FrameParams(source, FISHEYE_STRIPE_WIDTH, FISHEYE_HEIGHT, FISHEYE_STRIPE_WIDTH,
+                             FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2, columns, 1,
+                             **fisheye_strengths())
+    return Frame(params, offset_mesh(fisheye_mesh(columns, first_column), dx_pixels))
+
+
 def case_fisheye():
     source = ldc.SourceFrame(base=0x04_0000_0000, stride=4 * FISHEYE_WIDTH,
                              width=FISHEYE_WIDTH, height=FISHEYE_HEIGHT, seed=0x0000F15E)
     params = ldc.FrameParams(source, 128, 96, 128, FISHEYE_PITCH_LOG2, FISHEYE_PITCH_LOG2,
                              FISHEYE_COLUMNS, 0, **fisheye_strengths())
+
+    # A stripe whose source base is moved reads a source frame of its own,
+    # because the memory model's pixels follow each frame's base.
+    moved = ldc.SourceFrame(base=0x04_4000_0000 + 4 * (FISHEYE_STRIPES[-1] - FISHEYE_STRIPE_DX),
+                            stride=4 * FISHEYE_WIDTH, width=FISHEYE_WIDTH, height=FISHEYE_HEIGHT,
+                            seed=0x0000F160)
+    source_frames = {0: source, FISHEYE_STRIPES[-1] - FISHEYE_STRIPE_DX: moved}
+    stripes = [[fisheye_stripe(left, source_frames)] for left in FISHEYE_STRIPES]
 
     # Source scale near one at pitch 8 with a displacement that grows along
     # and across the lines, so that every mesh word of a line holds other
@@ -207,7 +263,7 @@ def case_fisheye():
     sheared_mesh = build_mesh(19, 9, 3, 3, shear,
                               vignetting(64.0, 32.0, 80.0, ((0.15, 0.0), (0.10, 0.0), (0.20, 0.0))))
     sheared = ldc.FrameParams(sheared_source, 128, 64, 64, 3, 3, 19, 1)
-    return Case("fisheye", [[Frame(params, fisheye_mesh())], [Frame(sheared, sheared_mesh)]],
+    return Case("fisheye", [[Frame(params, fisheye_mesh())]] + stripes + [[Frame(sheared, sheared_mesh)]],
                 mesh_file=True)
 
 
@@ -369,9 +425,6 @@ def case_hazards():
     # No displacement at 144 x 544 with 128-pixel stripes. The second stripe
     # (x = 128 to 143) uses tile column 8 only, while its widened probes reach
     # column 7 on every one of its 68 tile rows, more rows than tag entries.
-    def identity(x, y):
-        return x, y
-
     tall_source = ldc.SourceFrame(base=0x0E_0000_0000, stride=576, width=144, height=544,
                                   seed=0x0000BA11)
     tall = ldc.FrameParams(tall_source, 144, 544, 128, 7, 7, 4, 1)
@@ -394,8 +447,40 @@ def case_hazards():
                             [Frame(first, tail_mesh), Frame(second, tail_mesh)]])
 
 
+def case_handover():
+    # Narrow first frames whose lookahead is still inside a line when the
+    # frame completes, each followed by a one-beat frame from the other half.
+    # The second frame's mesh fills only words 0 to 3 of half 1. Which first
+    # frames leave the lookahead behind depends on the memory latency, and
+    # these do at 20 cycles.
+    source = ldc.SourceFrame(base=0x00_0400_0000, stride=512, width=128, height=64,
+                             seed=0x00004A0D)
+    second = Frame(ldc.FrameParams(source, 2, 1, 2, 3, 3, 3, 1), build_mesh(3, 2, 3, 3, identity))
+    firsts = [(22, 136, 4, 3, 7), (18, 67, 4, 4, 6), (10, 123, 10, 3, 7)]
+    blocks = []
+    for width, height, stripe, pitch_x_log2, pitch_y_log2 in firsts:
+        params = ldc.FrameParams(source, width, height, stripe, pitch_x_log2, pitch_y_log2,
+                                 ((width - 1) >> pitch_x_log2) + 3, 0)
+        mesh = build_mesh(params.mesh_columns, params.mesh_rows(), pitch_x_log2, pitch_y_log2,
+                          identity)
+        blocks += [[Frame(params, mesh)], [second]]
+    return Case("handover", blocks)
+
+
+def case_wide():
+    # Lines of 4,090 and 4,094 pixels from one tile, the widest stripes that
+    # STRIPE_WIDTH allows.
+    source = ldc.SourceFrame(base=0x01_0000_0000, stride=64, width=16, height=8,
+                             seed=0x0000A1DE)
+    mesh = build_mesh(258, 2, 4, 3, identity)
+    single = ldc.FrameParams(source, 4090, 1, 4090, 4, 3, 258, 0)
+    double = ldc.FrameParams(source, 4094, 1, 4092, 4, 3, 258, 0)
+    return Case("wide", [[Frame(single, mesh)], [Frame(double, mesh)]])
+
+
 CASES = [case_smoke, case_hits, case_fisheye, case_virus, case_conflicts,
-         case_stall, case_resets, case_errors, case_registers, case_hazards]
+         case_stall, case_resets, case_errors, case_registers, case_hazards,
+         case_handover, case_wide]
 
 
 # FILES
