@@ -27,6 +27,7 @@ module ldc_lookahead (
   output logic                probe_valid,
   output logic [7:0]          probe_tile_x,
   output logic [8:0]          probe_tile_y,
+  output logic [5:0]          probe_line,        // line index of the probe's sample, low bits
   input  logic                probe_ready,
   output logic                lead_done          // the lines ahead of the first raster line are probed
 );
@@ -58,6 +59,7 @@ module ldc_lookahead (
   logic [11:0] sample_y;
   logic        sample_line_first;
   logic        sample_line_last;
+  logic [5:0]  sample_line;
   logic        walker_ready;
   logic [15:0] distance;
 
@@ -123,6 +125,7 @@ module ldc_lookahead (
       sample_y <= lines_y;
       sample_line_first <= line_pending;
       sample_line_last <= sample_last;
+      sample_line <= line_index[5:0];
     end
   end
 
@@ -136,6 +139,7 @@ module ldc_lookahead (
   logic [33:0]      walk_delta0;
   logic [33:0]      walk_delta1;
   logic             walk_line_last;
+  logic [5:0]       walk_line;
   logic [1:0][63:0] displacements;
 
   // Only dx and dy of each vertex are kept.
@@ -150,7 +154,7 @@ module ldc_lookahead (
 
   ldc_walker #(
     .VERTEX_BITS  (32),
-    .SIDE_BITS    (1),
+    .SIDE_BITS    (7),
     .FIRST_OFFSET (0),
     .LAST_OFFSET  (1),
     .ROW_STEP     (SPACING),
@@ -170,7 +174,7 @@ module ldc_lookahead (
     .in_y            (sample_y),
     .in_line_first   (sample_line_first),
     .in_line_last    (sample_line_last),
-    .in_side         (sample_line_last),
+    .in_side         ({sample_line, sample_line_last}),
     .hold            (hold),
     .partner_ready   (1'b1),
     .ready           (walker_ready),
@@ -182,7 +186,7 @@ module ldc_lookahead (
     .out_base        (walk_base),
     .out_delta0      (walk_delta0),
     .out_delta1      (walk_delta1),
-    .out_side        (walk_line_last),
+    .out_side        ({walk_line, walk_line_last}),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_grant      (read_grant),
@@ -200,10 +204,11 @@ module ldc_lookahead (
   logic [11:0] shift_x;
   logic [11:0] shift_y;
   logic        shift_line_last;
+  logic [5:0]  shift_line;
 
   ldc_interp #(
     .VALUE_BITS  (32),
-    .SIDE_BITS   (25),
+    .SIDE_BITS   (31),
     .WEIGHT_KEEP (8)
   ) u_interp (
     .clk        (clk),
@@ -215,10 +220,10 @@ module ldc_lookahead (
     .in_base    (walk_base),
     .in_delta0  (walk_delta0),
     .in_delta1  (walk_delta1),
-    .in_side    ({walk_x, walk_y, walk_line_last}),
+    .in_side    ({walk_x, walk_y, walk_line, walk_line_last}),
     .out_valid  (shift_valid),
     .out_value  (shift_value),
-    .out_side   ({shift_x, shift_y, shift_line_last})
+    .out_side   ({shift_x, shift_y, shift_line, shift_line_last})
   );
 
   // FOOTPRINT
@@ -226,11 +231,13 @@ module ldc_lookahead (
   // sides in x, and down to the next sampled line in y.
   logic               point_valid;
   logic               point_line_last;
+  logic [5:0]         point_line;
   logic signed [13:0] point_left;
   logic signed [13:0] point_right;
   logic signed [13:0] point_top;
   logic               range_valid;
   logic               range_line_last;
+  logic [5:0]         range_line;
   logic [7:0]         range_x_low;
   logic [7:0]         range_x_high;
   logic [8:0]         range_y_low;
@@ -264,6 +271,7 @@ module ldc_lookahead (
       point_right <= 14'(($signed({2'b00, shift_x, 4'd0}) + 18'(signed'(shift_value[15:0])) + 18'sd144) >>> 4);
       point_top <= 14'(($signed({2'b00, shift_y, 4'd0}) + 18'(signed'(shift_value[31:16]))) >>> 4);
       point_line_last <= shift_line_last;
+      point_line <= shift_line;
     end
   end
 
@@ -274,6 +282,7 @@ module ldc_lookahead (
       range_y_low <= 9'(clip(point_top, src_y_max) >> 3);
       range_y_high <= 9'(clip(point_top + 14'(SPACING + 1), src_y_max) >> 3);
       range_line_last <= point_line_last;
+      range_line <= point_line;
     end
   end
 
@@ -286,6 +295,7 @@ module ldc_lookahead (
   logic [8:0] first_pending;
   logic [7:0] base_x;
   logic [8:0] base_y;
+  logic [5:0] base_line;
   logic       previous_valid;
   logic [7:0] previous_x_low;
   logic [7:0] previous_x_high;
@@ -337,6 +347,7 @@ module ldc_lookahead (
     if (!hold && range_valid) begin
       base_x <= range_x_low;
       base_y <= range_y_low;
+      base_line <= range_line;
       previous_x_low <= range_x_low;
       previous_x_high <= range_x_high;
       previous_y_low <= range_y_low;
@@ -349,6 +360,7 @@ module ldc_lookahead (
       probe_tile_x <= base_x + {6'd0, |{first_pending[8], first_pending[5], first_pending[2]},
                                       |{first_pending[7], first_pending[4], first_pending[1]}};
       probe_tile_y <= base_y + {7'd0, |first_pending[8:6], |first_pending[5:3]};
+      probe_line <= base_line;
     end
   end
 
