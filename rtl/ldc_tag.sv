@@ -13,7 +13,9 @@ module ldc_tag
   input  logic                   probe_valid,
   input  logic [TILE_X_BITS-1:0] probe_tile_x,
   input  logic [TILE_Y_BITS-1:0] probe_tile_y,
+  input  logic [5:0]             probe_line,
   output logic                   probe_ready,
+  input  logic [5:0]             raster_line,   // low bits of the raster's line index
 
   input  logic                   stream_hold,
   input  logic [7:0]             bank_reserved,
@@ -46,6 +48,9 @@ module ldc_tag
   localparam int DEPTH      = 6;    // replay queue, one pair for each hit-path stage
   localparam int PTR_BITS   = 3;
   localparam int WAIT_LIMIT = 15;
+  localparam int LINE_BITS  = 6;
+  localparam int PROBE_REACH  = 9;  // lines below its sample that a probe covers
+  localparam int DEMAND_REACH = 1;
 
   localparam logic [PTR_BITS-1:0] PTR_LAST = PTR_BITS'(DEPTH - 1);
   localparam logic [PTR_BITS:0]   HOLD_AT  = (PTR_BITS + 1)'(DEPTH - 1);
@@ -57,6 +62,12 @@ module ldc_tag
     return (pointer == PTR_LAST) ? '0 : pointer + 1'b1;
   endfunction
 
+  function automatic logic passed(input logic [LINE_BITS-1:0] line, input logic [LINE_BITS-1:0] now);
+    logic [LINE_BITS-1:0] difference;
+    difference = line - now;
+    return difference[LINE_BITS-1];
+  endfunction
+
   // TAG ENTRIES
   // The coordinates are packed, so that synthesis keeps one named register
   // per entry. As unpacked arrays they were inferred as memories and merged
@@ -65,9 +76,10 @@ module ldc_tag
   tile_y_t [ENTRIES-1:0] tag_y;
   logic [ENTRIES-1:0] tag_valid;        // tile data in the banks
   logic [ENTRIES-1:0] tag_pending;      // allocated, fill not complete
-  logic [ENTRIES-1:0] tag_prefetched;   // allocated by a probe, not yet used by a pair
   logic [ENTRIES-1:0] tag_recent;       // used since the last aging
+  logic [ENTRIES-1:0] tag_dead;         // the raster has passed tag_line
   logic [ENTRIES-1:0] tag_allocated;
+  logic [ENTRIES-1:0][LINE_BITS-1:0] tag_line;   // last output line known to need the tile
 
   assign tag_allocated = tag_valid | tag_pending;
 
@@ -498,6 +510,25 @@ module ldc_tag
     end
   end
 
+  // LINE AGE
+  // An entry is live up to the output line in tag_line. Line numbers are kept
+  // modulo 2**LINE_BITS, and the raster moves one line at a time, so an entry
+  // is marked dead as the raster leaves its line and stays dead until it is
+  // used again. A live tag_line is never behind the raster.
+  logic [LINE_BITS-1:0] line_now;
+  logic                 line_advance;
+  logic [ENTRIES-1:0]   line_due;       // the raster is on the entry's last line
+
+  always_ff @(posedge clk) begin
+    line_now <= raster_line;
+  end
+
+  assign line_advance = (raster_line != line_now);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
+    assign line_due[entry] = (tag_line[entry] == line_now);
+  end
+
   // VICTIM CHOICE
   // Candidates are found from registered state one cycle ahead, so the pass
   // in stage 1 is still protected when its slot could be taken. A candidate
@@ -505,12 +536,11 @@ module ldc_tag
   logic [ENTRIES-1:0]   replay_refs;      // slots of pairs that wait for replay
   logic [ENTRIES-1:0]   protect;
   logic [ENTRIES-1:0]   candidate;
-  logic [ENTRIES-1:0]   demand_free;
+  logic [ENTRIES-1:0]   victim_free;
+  logic [ENTRIES-1:0]   victim_dead;
   logic [ENTRIES-1:0]   demand_stale;
   logic [ENTRIES-1:0]   demand_usable;
   logic [ENTRIES-1:0]   demand_pool;
-  logic [ENTRIES-1:0]   prefetch_free;
-  logic [ENTRIES-1:0]   prefetch_stale;
   logic [ENTRIES-1:0]   prefetch_pool;
   logic                 demand_found;
   logic                 prefetch_found;
@@ -524,24 +554,27 @@ module ldc_tag
 
   assign protect        = (s1_valid ? s1_refs : '0) | replay_refs;
   assign candidate      = ~tag_pending & ~protect;
-  assign demand_free    = candidate & ~tag_valid;
-  assign demand_stale   = candidate & tag_valid & ~tag_recent;
-  assign demand_usable  = candidate & tag_valid;
-  assign prefetch_free  = demand_free & ~tag_prefetched;
-  assign prefetch_stale = demand_stale & ~tag_prefetched;
+  assign victim_free   = candidate & ~tag_valid;
+  assign victim_dead   = candidate & tag_valid & tag_dead;
+  assign demand_stale  = candidate & tag_valid & ~tag_recent;
+  assign demand_usable = candidate & tag_valid;
 
+  // A prefetch takes only an entry that no line ahead of the raster needs.
+  // A demand miss falls back to live entries, so that it always progresses.
+  // The demand choice tests both pools directly rather than the prefetch
+  // pool, which keeps one wide OR off its path.
   always_comb begin
-    if (|demand_free) begin
-      demand_pool = demand_free;
+    if (|victim_free) begin
+      prefetch_pool = victim_free;
+    end else begin
+      prefetch_pool = victim_dead;
+    end
+    if (|(victim_free | victim_dead)) begin
+      demand_pool = prefetch_pool;
     end else if (|demand_stale) begin
       demand_pool = demand_stale;
     end else begin
       demand_pool = demand_usable;
-    end
-    if (|prefetch_free) begin
-      prefetch_pool = prefetch_free;
-    end else begin
-      prefetch_pool = prefetch_stale;
     end
   end
 
@@ -570,7 +603,7 @@ module ldc_tag
     end else begin
       victim_demand_valid   <= demand_found;
       victim_prefetch_valid <= prefetch_found;
-      aging                 <= ~(|demand_free) & ~(|demand_stale);
+      aging                 <= ~(|(victim_free | victim_dead | demand_stale));
       if (squash) begin
         replay_refs <= replay_refs | s1_refs | (s0_valid ? s0_refs : '0);
       end else if (commit && s1_last) begin
@@ -585,17 +618,21 @@ module ldc_tag
   end
 
   // PROBES
-  logic               p0_valid;
-  tile_x_t            p0_tile_x;
-  tile_y_t            p0_tile_y;
-  logic [ENTRIES-1:0] probe_match;
-  logic               probe_advance;
-  logic               p1_valid;
-  logic               p1_found;
-  tile_x_t            p1_tile_x;
-  tile_y_t            p1_tile_y;
-  logic [3:0]         p1_waited;
-  logic               p1_done;
+  logic                 p0_valid;
+  tile_x_t              p0_tile_x;
+  tile_y_t              p0_tile_y;
+  logic [LINE_BITS-1:0] p0_line;
+  logic [ENTRIES-1:0]   probe_match;
+  logic                 probe_advance;
+  logic                 p1_valid;
+  logic                 p1_found;
+  tile_x_t              p1_tile_x;
+  tile_y_t              p1_tile_y;
+  logic [LINE_BITS-1:0] p1_line;
+  logic                 p1_late;
+  logic                 p1_done;
+  logic                 frame_started;    // a pair has arrived in this frame
+  logic                 frame_ended;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_probe_compare
     assign probe_match[entry] = tag_allocated[entry] & (tag_x[entry] == p0_tile_x) & (tag_y[entry] == p0_tile_y);
@@ -620,8 +657,9 @@ module ldc_tag
   assign probe_repeat = last_alloc_valid & (last_alloc_x == p1_tile_x) & (last_alloc_y == p1_tile_y);
 
   assign demand_alloc = squash & any_absent & ~last_alloc_valid & ~demand_full & victim_demand_valid;
-  assign prefetch_alloc = p1_valid & ~p1_found & ~probe_repeat & ~demand_alloc & ~prefetch_full
-                        & victim_prefetch_valid & ~(last_alloc_valid & (last_alloc_slot == victim_prefetch_slot));
+  assign prefetch_alloc = p1_valid & ~p1_found & ~probe_repeat & ~p1_late & ~frame_ended & ~demand_alloc
+                        & ~prefetch_full & victim_prefetch_valid
+                        & ~(last_alloc_valid & (last_alloc_slot == victim_prefetch_slot));
   assign progress = any_absent & (demand_alloc | last_alloc_valid);
 
   assign demand_push   = demand_alloc;
@@ -645,9 +683,14 @@ module ldc_tag
     last_alloc_y    <= alloc_tile_y;
   end
 
-  // A probe that finds no victim for WAIT_LIMIT cycles is dropped, so the
-  // lookahead never waits on the pairs.
-  assign p1_done       = ~p1_valid | p1_found | probe_repeat | prefetch_alloc | (p1_waited == 4'(WAIT_LIMIT));
+  // A probe that misses waits for a free or dead entry and for room in the
+  // prefetch queue. It is dropped once the raster has passed its line, since
+  // its tiles are then fetched on demand, and after the frame's last pair.
+  // Before the first pair the raster waits for the lookahead, so no entry can
+  // die, and a probe that finds none is dropped at once.
+  assign p1_late       = passed(p1_line, line_now);
+  assign p1_done       = ~p1_valid | p1_found | probe_repeat | prefetch_alloc | p1_late | frame_ended
+                       | (~frame_started & ~victim_prefetch_valid);
   assign probe_advance = p0_valid & p1_done;
   assign probe_ready   = ~rst & (~p0_valid | ~p1_valid | p1_found);
 
@@ -673,14 +716,27 @@ module ldc_tag
     if (probe_valid && probe_ready) begin
       p0_tile_x <= probe_tile_x;
       p0_tile_y <= probe_tile_y;
+      p0_line   <= probe_line;
     end
     if (probe_advance) begin
       p1_found  <= |probe_match;
       p1_tile_x <= p0_tile_x;
       p1_tile_y <= p0_tile_y;
-      p1_waited <= '0;
-    end else if (p1_valid) begin
-      p1_waited <= p1_waited + 4'd1;
+      p1_line   <= p0_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || invalidate) begin
+      frame_started <= 1'b0;
+      frame_ended   <= 1'b0;
+    end else begin
+      if (pair_write) begin
+        frame_started <= 1'b1;
+      end
+      if (commit && s1_last && s1_marks.frame_last) begin
+        frame_ended <= 1'b1;
+      end
     end
   end
 
@@ -713,41 +769,51 @@ module ldc_tag
   end
 
   // TAG UPDATE
-  logic [ENTRIES-1:0] alloc_entry;
-  logic [ENTRIES-1:0] done_entry;
-  logic [ENTRIES-1:0] demand_use;
-  logic [ENTRIES-1:0] probe_use;
+  logic [ENTRIES-1:0]   alloc_entry;
+  logic [ENTRIES-1:0]   done_entry;
+  logic [ENTRIES-1:0]   demand_use;
+  logic [ENTRIES-1:0]   probe_use;
+  logic [ENTRIES-1:0]   probe_stamp;
+  logic                 probe_timely;
+  logic [LINE_BITS-1:0] demand_line;
+  logic [LINE_BITS-1:0] alloc_line;
 
-  assign alloc_entry = (demand_alloc | prefetch_alloc) ? (ENTRIES'(1) << alloc_index) : '0;
-  assign done_entry  = tile_done ? (ENTRIES'(1) << tile_done_slot) : '0;
-  assign demand_use  = s1_valid ? s1_refs : '0;
-  assign probe_use   = probe_advance ? probe_match : '0;
+  assign alloc_entry  = (demand_alloc | prefetch_alloc) ? (ENTRIES'(1) << alloc_index) : '0;
+  assign done_entry   = tile_done ? (ENTRIES'(1) << tile_done_slot) : '0;
+  assign demand_use   = s1_valid ? s1_refs : '0;
+  assign probe_use    = probe_advance ? probe_match : '0;
+  assign probe_timely = ~passed(p0_line, line_now);
+  assign probe_stamp  = probe_timely ? probe_use : '0;
+  assign demand_line  = line_now + LINE_BITS'(DEMAND_REACH);
+  assign alloc_line   = demand_alloc ? demand_line : p1_line + LINE_BITS'(PROBE_REACH);
 
   always_ff @(posedge clk) begin
     if (rst || invalidate) begin
-      tag_valid      <= '0;
-      tag_pending    <= '0;
-      tag_prefetched <= '0;
-      tag_recent     <= '0;
+      tag_valid   <= '0;
+      tag_pending <= '0;
+      tag_recent  <= '0;
+      tag_dead    <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (alloc_entry[entry]) begin
-          tag_valid[entry]      <= 1'b0;
-          tag_pending[entry]    <= 1'b1;
-          tag_prefetched[entry] <= prefetch_alloc;
-          tag_recent[entry]     <= 1'b1;
+          tag_valid[entry]   <= 1'b0;
+          tag_pending[entry] <= 1'b1;
+          tag_recent[entry]  <= 1'b1;
+          tag_dead[entry]    <= 1'b0;
         end else begin
           if (done_entry[entry]) begin
             tag_valid[entry]   <= 1'b1;
             tag_pending[entry] <= 1'b0;
           end
-          if (demand_use[entry]) begin
-            tag_prefetched[entry] <= 1'b0;
-          end
           if (demand_use[entry] || probe_use[entry]) begin
             tag_recent[entry] <= 1'b1;
           end else if (aging) begin
             tag_recent[entry] <= 1'b0;
+          end
+          if (demand_use[entry] || probe_stamp[entry]) begin
+            tag_dead[entry] <= 1'b0;
+          end else if (line_due[entry] && line_advance) begin
+            tag_dead[entry] <= 1'b1;
           end
         end
       end
@@ -757,8 +823,13 @@ module ldc_tag
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (alloc_entry[entry]) begin
-        tag_x[entry] <= alloc_tile_x;
-        tag_y[entry] <= alloc_tile_y;
+        tag_x[entry]    <= alloc_tile_x;
+        tag_y[entry]    <= alloc_tile_y;
+        tag_line[entry] <= alloc_line;
+      end else if (probe_stamp[entry]) begin
+        tag_line[entry] <= p0_line + LINE_BITS'(PROBE_REACH);
+      end else if (demand_use[entry] && (line_due[entry] || tag_dead[entry])) begin
+        tag_line[entry] <= demand_line;
       end
     end
   end
