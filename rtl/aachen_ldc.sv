@@ -452,6 +452,7 @@ module aachen_ldc import ldc_pkg::*; (
   logic       probe_valid;
   logic [7:0] probe_tile_x;
   logic [8:0] probe_tile_y;
+  logic [5:0] probe_line;
   logic       probe_ready;
 
   ldc_lookahead u_lookahead (
@@ -476,6 +477,7 @@ module aachen_ldc import ldc_pkg::*; (
     .probe_valid     (probe_valid),
     .probe_tile_x    (probe_tile_x),
     .probe_tile_y    (probe_tile_y),
+    .probe_line      (probe_line),
     .probe_ready     (probe_ready),
     .lead_done       (lead_done)
   );
@@ -538,7 +540,9 @@ module aachen_ldc import ldc_pkg::*; (
     .probe_valid       (probe_valid),
     .probe_tile_x      (probe_tile_x),
     .probe_tile_y      (probe_tile_y),
+    .probe_line        (probe_line),
     .probe_ready       (probe_ready),
+    .raster_line       (raster_line_index[5:0]),
     .stream_hold       (stream_hold),
     .pixels_valid      (pixels_valid),
     .pixels            (pixels),
