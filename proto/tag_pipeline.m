@@ -15,6 +15,7 @@ type
   queue_t: 1..QUEUE_SIZE;
   seq_t:   0..MAX_SEQ;   -- pairs ahead of this one still to reach the filter
   lane_t:  0..1;
+  passed_t: 0..SLOT_COUNT;
 
   tag_state_t: enum { Invalid, Pending, Valid, Prefetched };
   fill_kind_t: enum { Demand, Prefetch };
@@ -160,9 +161,12 @@ begin
        & !refers(e, s);
 end;
 
-function prefetch_victim(s: slot_t; e: entry_t): boolean;
+-- A probe takes a filled slot only once the raster has passed the tile's lines,
+-- which the cycle's input names: slot passed, or 0 for none.
+function prefetch_victim(s: slot_t; e: entry_t; passed: passed_t): boolean;
 begin
-  return (tags[s].state = Invalid | (tags[s].state = Valid & !referenced(s)))
+  return (tags[s].state = Invalid
+          | (passed = s & (tags[s].state = Valid | tags[s].state = Prefetched) & !referenced(s)))
        & !refers(e, s);
 end;
 
@@ -214,13 +218,13 @@ begin
   endfor;
 end;
 
-procedure probe(var e: entry_t);
+procedure probe(var e: entry_t; passed: passed_t);
 var found: boolean;
 begin
   found := false;
   if !cached(probe_tile) then
     for s: slot_t do
-      if !found & prefetch_victim(s, e) then
+      if !found & prefetch_victim(s, e, passed) then
         found := true;
         allocate(s, probe_tile, Prefetch);
       endif;
@@ -248,7 +252,7 @@ begin
   next_seq := next_seq - 1;
 end;
 
-procedure cycle(offered: boolean; probed: boolean; arrival: slot_t; arrived: boolean);
+procedure cycle(offered: boolean; probed: boolean; passed: passed_t; arrival: slot_t; arrived: boolean);
 var
   granted:  array [bank_t] of boolean;
   leaving:  entry_t;
@@ -376,7 +380,7 @@ begin
     endif;
   endif;
   if probed then
-    probe(entry);
+    probe(entry, passed);
   endif;
 
   -- fill data for a pending slot reaches the write register
@@ -437,7 +441,7 @@ begin
 end;
 
 ruleset t0: tile_t; b0: bank_t; t1: tile_t; b1: bank_t do
-  ruleset p: tile_t do
+  ruleset p: tile_t; d: passed_t do
     rule "pair and probe"
       !pair_hold
     ==>
@@ -447,7 +451,7 @@ ruleset t0: tile_t; b0: bank_t; t1: tile_t; b1: bank_t do
       offer[1].tile := t1;
       offer[1].bank := b1;
       probe_tile := p;
-      cycle(true, true, 1, false);
+      cycle(true, true, d, 1, false);
     endrule;
   endruleset;
 
@@ -460,7 +464,7 @@ ruleset t0: tile_t; b0: bank_t; t1: tile_t; b1: bank_t do
       offer[0].bank := b0;
       offer[1].tile := t1;
       offer[1].bank := b1;
-      cycle(true, false, s, true);
+      cycle(true, false, 0, s, true);
     endrule;
   endruleset;
 
@@ -472,15 +476,15 @@ ruleset t0: tile_t; b0: bank_t; t1: tile_t; b1: bank_t do
     offer[0].bank := b0;
     offer[1].tile := t1;
     offer[1].bank := b1;
-    cycle(true, false, 1, false);
+    cycle(true, false, 0, 1, false);
   endrule;
 endruleset;
 
-ruleset p: tile_t do
+ruleset p: tile_t; d: passed_t do
   rule "probe"
   begin
     probe_tile := p;
-    cycle(false, true, 1, false);
+    cycle(false, true, d, 1, false);
   endrule;
 endruleset;
 
@@ -489,13 +493,13 @@ ruleset s: slot_t do
     arrival_allowed(s)
   ==>
   begin
-    cycle(false, false, s, true);
+    cycle(false, false, 0, s, true);
   endrule;
 endruleset;
 
 rule "idle cycle"
 begin
-  cycle(false, false, 1, false);
+  cycle(false, false, 0, 1, false);
 end;
 
 -- PROPERTIES

@@ -27,6 +27,7 @@ type
     kind:     fill_kind_t;
     issued:   count_t;   -- row pairs whose bursts are issued
     written:  count_t;   -- row pairs written to the banks
+    live:     boolean;   -- the raster has not passed the last line that needs the tile
   end;
 
   burst_rec_t: record
@@ -73,6 +74,10 @@ var
   fill_write:    write_t;
 
   frame_running: boolean;
+  raster_started: boolean;  -- the frame's first pair has been issued
+  raster_done:   boolean;   -- the frame's last pair has been issued
+  probe_waiting: boolean;   -- a probe that found no slot holds the lookahead
+  probe_tile:    tile_t;
   clock_on:      boolean;
   axi_error:     boolean;
 
@@ -95,17 +100,18 @@ begin
   endexists;
 end;
 
--- A demand miss may take a filled slot whose prefetched tile is still unused.
+-- A demand miss may take any filled slot that no lane holds, live or not.
 function demand_victim(s: slot_t): boolean;
 begin
   return tags[s].state = Invalid
        | ((tags[s].state = Valid | tags[s].state = Prefetched) & !referenced(s));
 end;
 
+-- A probe may take only a slot whose lines the raster has passed.
 function prefetch_victim(s: slot_t): boolean;
 begin
   return tags[s].state = Invalid
-       | (tags[s].state = Valid & !referenced(s));
+       | ((tags[s].state = Valid | tags[s].state = Prefetched) & !tags[s].live & !referenced(s));
 end;
 
 function fills_drained(): boolean;
@@ -121,6 +127,7 @@ begin
   tags[s].kind := k;
   tags[s].issued := 0;
   tags[s].written := 0;
+  tags[s].live := true;
   for r: row_pair_t do
     bank[s][r] := 0;
   endfor;
@@ -133,6 +140,7 @@ begin
   undefine tags[s].kind;
   undefine tags[s].issued;
   undefine tags[s].written;
+  undefine tags[s].live;
   for r: row_pair_t do
     bank[s][r] := 0;
   endfor;
@@ -197,6 +205,10 @@ begin
   undefine fill_write.row_pair;
   undefine fill_write.earlier;
   frame_running := true;
+  raster_started := false;
+  raster_done := false;
+  probe_waiting := false;
+  undefine probe_tile;
   clock_on := true;
   axi_error := false;
 end;
@@ -208,7 +220,7 @@ end;
 ruleset l: lane_t; t: tile_t; v: slot_t do
   rule "demand lookup"
     frame_running
-    & (lanes[l].state = Idle | (lanes[l].state = Waiting & lanes[l].tile = t))
+    & ((lanes[l].state = Idle & raster_started & !raster_done) | (lanes[l].state = Waiting & lanes[l].tile = t))
     & (cached(t) | demand_victim(v)
        | !exists s: slot_t do demand_victim(s) endexists)
   ==>
@@ -218,6 +230,7 @@ ruleset l: lane_t; t: tile_t; v: slot_t do
       for s: slot_t do
         if holds(s, t) then
           lanes[l].slot := s;
+          tags[s].live := true;
           if tags[s].state = Pending then
             cover tags[s].kind = Prefetch "demand meets a prefetch fill";
             lanes[l].state := Waiting;
@@ -256,16 +269,97 @@ ruleset l: lane_t do
   endrule;
 endruleset;
 
+-- RASTER
+-- The first pair waits until the lookahead holds no probe. The raster passes the
+-- last line that needs a tile at any time while pairs are issued, and stops after
+-- the frame's last pair, so a live slot stays live before and after.
+
+rule "first pair of the frame"
+  frame_running & !raster_started & !probe_waiting
+==>
+begin
+  raster_started := true;
+end;
+
+ruleset s: slot_t do
+  rule "raster passes a tile's lines"
+    frame_running & raster_started & !raster_done & tags[s].state != Invalid & tags[s].live
+  ==>
+  begin
+    tags[s].live := false;
+  endrule;
+endruleset;
+
+rule "last pair of the frame"
+  frame_running & raster_started & !raster_done
+==>
+begin
+  raster_done := true;
+end;
+
 -- PREFETCH PROBE
+-- A probe that finds no slot it may take waits and holds the lookahead. It is
+-- dropped when the raster passes its line, once the frame's last pair is out, and
+-- at once before the first pair, since no slot can free while the raster waits.
+
+ruleset t: tile_t do
+  rule "probe hit"
+    frame_running & !probe_waiting & cached(t)
+  ==>
+  begin
+    for s: slot_t do
+      if holds(s, t) then
+        tags[s].live := true;
+      endif;
+    endfor;
+  endrule;
+
+  rule "probe waits"
+    frame_running & !raster_done & !probe_waiting & !cached(t)
+    & !exists s: slot_t do prefetch_victim(s) endexists
+  ==>
+  begin
+    probe_waiting := true;
+    probe_tile := t;
+  endrule;
+endruleset;
 
 ruleset t: tile_t; v: slot_t do
   rule "probe miss"
-    frame_running & !cached(t) & prefetch_victim(v)
+    frame_running & !raster_done & !probe_waiting & !cached(t) & prefetch_victim(v)
   ==>
   begin
     allocate(v, t, Prefetch);
   endrule;
 endruleset;
+
+ruleset v: slot_t do
+  rule "waiting probe takes a slot"
+    probe_waiting & !raster_done & !cached(probe_tile) & prefetch_victim(v)
+  ==>
+  begin
+    cover tags[v].state = Prefetched "waiting probe takes a passed prefetched tile";
+    allocate(v, probe_tile, Prefetch);
+    probe_waiting := false;
+    undefine probe_tile;
+  endrule;
+endruleset;
+
+rule "waiting probe ends"
+  probe_waiting & (cached(probe_tile) | raster_done | !raster_started)
+==>
+begin
+  probe_waiting := false;
+  undefine probe_tile;
+end;
+
+rule "waiting probe passed by the raster"
+  probe_waiting & raster_started & !raster_done
+==>
+begin
+  probe_waiting := false;
+  undefine probe_tile;
+end;
 
 -- ADDRESS ISSUE
 -- The two bursts of a row pair go out back to back, so a demand fill can pass a
@@ -374,7 +468,7 @@ endrule;
 -- FRAMES AND CLOCK GATE
 
 rule "frame end"
-  frame_running & forall l: lane_t do lanes[l].state = Idle endforall
+  frame_running & raster_done & !probe_waiting & forall l: lane_t do lanes[l].state = Idle endforall
 ==>
 begin
   frame_running := false;
@@ -410,6 +504,8 @@ begin
   endif;
   axi_error := false;
   frame_running := true;
+  raster_started := false;
+  raster_done := false;
   clock_on := true;
 end;
 
@@ -440,3 +536,6 @@ invariant "clock runs while fills are outstanding"
 
 liveness "every demand is served"
   forall l: lane_t do lanes[l].state = Idle endforall;
+
+liveness "every frame ends"
+  !frame_running;
