@@ -353,18 +353,31 @@ ports. An entry holds:
 
 - the tile coordinates (``TILE_X_BITS`` and ``TILE_Y_BITS``),
 - valid, and pending while its fill is not complete,
-- a flag for a prefetched tile that no lane has used yet,
+- the last output line known to need the tile, and a dead flag,
 - an age for replacement.
 
 Each lane's footprint can touch up to four tiles, so the pair is compared on
 eight ports, and the lookahead probes on a ninth.
 
-The victim is the oldest entry that may be replaced. An entry is never the
-victim while its fill is pending, or while a pair in the hit path or in the
-replay queue refers to it. A prefetched tile that has not been used is
-protected against prefetch allocations only. A demand miss may evict it, so
-unused prefetches cannot fill the tag store. A miss that finds no entry to
-replace stays in the replay queue until one frees.
+Output lines are counted by the raster's line index, which runs on across
+stripes, so a stripe's first line follows the previous stripe's last. The
+tag unit keeps the low six bits. A pair that uses an entry moves its last
+line to the raster's line plus one, unless it already lies further ahead. A
+probe that finds or allocates an entry sets the last line to the probe's
+sample line plus 9, because the probe's footprint reaches down to the next
+sampled line and one row below. When the raster leaves an entry's last line
+the entry is marked dead, and it stays dead until a pair or a probe uses it
+again. The raster moves one line at a time, so the compare is an equality
+with the raster's line, and a last line never lies more than 32 lines ahead
+(section "Main sizes and margins").
+
+An entry is never the victim while its fill is pending, or while a pair in
+the hit path or in the replay queue refers to it. Of the others, a free entry
+is taken first and then a dead one. A prefetch takes nothing else, so it
+never evicts a tile that a line ahead of the raster still needs. A demand
+miss falls back to the least recently used live entry, so it always
+progresses. A miss that finds no entry to replace stays in the replay queue
+until one frees.
 
 All tags are invalidated before the first lookup of each frame and after
 BIST, both once every outstanding fill has been written. A tile of one frame
@@ -383,8 +396,23 @@ stripe. It samples a line every 8 output rows, and on that line every 8
 pixels and both ends of the stripe line. Each probe covers the sample's
 footprint widened by the sample spacing, so the tiles between samples and
 the stripe's outer tile columns are fetched ahead too. Probes are clipped to
-the source frame. A probe that misses allocates an entry, marks it
-prefetched, and requests a fill. Demand fills go ahead of prefetch fills.
+the source frame. A probe that misses allocates an entry and requests a
+fill. Demand fills go ahead of prefetch fills.
+
+A probe that misses while no free or dead entry exists, or while the fill
+engine's prefetch queue is full, waits in the tag unit and holds the
+lookahead. It is dropped, and its tiles are then fetched on demand, in three
+cases:
+
+- the raster has passed the probe's sample line,
+- the frame's last pair has passed the tag stage,
+- no pair of the frame has arrived yet and no entry may be taken, because
+  the raster waits for the lookahead before its first pair and no entry can
+  die until it moves.
+
+While probes wait, the lookahead falls back toward the raster, and its lead
+is then what the entries and the fill engine allow. Every frame completes,
+because a waiting probe never holds a pair.
 
 At the start of a frame the raster holds its first pair until the lookahead
 has probed the lines within its lead (it stops once it is 16 rows ahead of
@@ -744,25 +772,36 @@ wire.
 Live tiles and TAG_ENTRIES
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The live tiles of a stripe are its current tile rows and the lookahead's next,
-with a one-tile margin on each side. At the rated width of 128 pixels:
+The live tiles of a stripe are those whose last line lies at or ahead of the
+raster (section "Tags and replay"). The lookahead probes a sampled line once
+the raster is within 15 lines of it, and the probe keeps its tiles live for 9
+lines more, so the live tiles cover the output lines from the raster's line
+to 24 lines ahead. At the rated width of 128 pixels and a source scale of
+one:
 
 - tile columns: 128 / 16 = 8, plus one margin column each side, gives 10,
-- tile rows per column: two for the lanes, because a line with a slope of
-  up to 0.2 and its footprint cover at most 6 source rows within a 16-pixel
-  column and so straddle at most one tile-row boundary, and one or two for the
-  lookahead, which runs 8 to 16 rows (one or two tile rows) ahead, gives 3 or
-  4,
-- live tiles: 10 x 3 = 30 to 10 x 4 = 40.
+- tile rows per column: 25 lines span at most 4 tile rows, and one more
+  where a line with a slope of up to 0.2 and its footprint straddle a
+  tile-row boundary within a 16-pixel column, gives 4 or 5,
+- live tiles: 10 x 4 = 40 to 10 x 5 = 50.
 
 The rule is that live tiles stay within ``TAG_ENTRIES`` minus 8, which keeps
-8 entries for pending fills and for tiles that the hit path and replay queue
-still hold. At 64 entries that is 56, against at most 40 live tiles. At 32
-entries it is 24, too few for a 128-pixel stripe, and the rated width would
-fall to 64 pixels ((4 + 2) x 4 = 24). The prefetches of a wider stripe would
-evict each other before use. ``TAG_ENTRIES`` is the smallest count whose
-``fisheye`` run holds 1.6 pixels per cycle at the rated stripe (section "Die
-size").
+8 entries for tiles that the hit path and replay queue hold and for the
+start of the next tile row. At 64 entries that is 56, against at most 50 live
+tiles. A source scale below one (the compressed corners of the fisheye
+frame) needs fewer. When live tiles exceed the store, probes wait for
+entries to die, and the lookahead's lead shrinks until they fit. At 32
+entries the rated width would fall to 64 pixels ((4 + 2) x 4 = 24).
+``TAG_ENTRIES`` is the smallest count whose ``fisheye`` run holds 1.6 pixels
+per cycle at the rated stripe (section "Die size").
+
+The tag unit keeps line numbers modulo 64. A last line lies at most 32 lines
+ahead of the raster: 15 lines of lead, 8 more for the first sample of the
+next line, which can leave the lookahead in the cycle in which it stops, and
+the probe's 9 lines. The equality compare of section "Tags and replay" needs
+less than 64, and the signed compare of a probe's line with the raster's
+holds while the lookahead stays within 31 lines of it. Beyond that the
+result costs only prefetches, never a pixel or the frame's completion.
 
 Fill bandwidth
 ~~~~~~~~~~~~~~
@@ -781,6 +820,35 @@ so 25 bursts outstanding, within the 32.
 At a 3,840-pixel row each output line fetches its whole tile row, 32 bytes per
 output pixel. The port limits that to 0.5 pixels per cycle, and the latency
 with 32 bursts to 13.3 / 32 = 0.4.
+
+Lookahead lead
+~~~~~~~~~~~~~~
+
+A tile is eight bursts, and 32 bursts are outstanding for 154 cycles each, so
+with the port kept busy the fill engine completes a tile every 8 x 154 / 32 =
+38.5 cycles. A new tile row of a 128-pixel stripe is up to 10 tiles, all
+probed from one sampled line, left to right. With no fill ahead of them,
+the first four tiles' bursts leave at one every two cycles, every later tile
+waits for eight returns, and the last tile is written about 9 x 38.5 + 154 =
+500 cycles after the first probe.
+
+The raster crosses a tile column in 8 cycles at 2 pixels per cycle, so it
+reaches the row's last tile 9 x 8 = 72 cycles into the first line that needs
+the row. The probe must therefore lead that line by 500 - 72 = 428 cycles,
+or 6.7 lines of 64 cycles. The lookahead (``AHEAD`` 16, ``SPACING`` 8) probes
+a sampled line once the raster is 15 lines before it, and the line's tiles
+are needed from that line on, which gives 15 x 64 = 960 cycles. The 532
+cycles left cover 532 / 38.5 = 13 tiles of fills still queued ahead of the
+row.
+
+That backlog stays below one tile row. At a source scale of one a tile row is
+8 output lines, 512 cycles at 2 pixels per cycle, and its 10 tiles take 10 x
+38.5 = 385 cycles of the engine, so the engine has cleared one row before the
+next is probed. A probe that meets a full prefetch queue waits instead of
+being dropped, so the queue depth of 4 only sets how early an allocation is
+made, not when the fill completes, and the engine stays busy as long as
+probes wait. Demand fills go ahead of prefetch fills, but with the lead
+above they are rare.
 
 Replay queue and output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -903,7 +971,13 @@ Message model
 
 The model holds two tag slots, three tiles of two row pairs each, two demand
 requesters and one probe port. A demand miss or a probe miss allocates a slot
-and marks it pending. The fill engine issues the even and odd burst of a row
+and marks it pending. Each slot carries a live flag in place of its last
+line. Allocation and every use set it, and the raster may clear it at any
+time between the frame's first and last pair. A probe may take only a free
+slot or one whose flag is clear. A probe that finds none waits and blocks the
+probe port, and it is dropped when the raster passes its line, after the
+frame's last pair, or before the first pair, which waits for the probe port
+to be empty. The fill engine issues the even and odd burst of a row
 pair back to back with one AXI ID, with up to four bursts outstanding. The bus
 returns a burst ahead of an older one only when their IDs differ, which with
 one ID means never. A response is OKAY or an error. The even row waits in the
@@ -940,8 +1014,10 @@ contains, in this order:
    front end's pair, is compared. A pair that needs a reserved bank is held
    back in the queue. Both lanes and the probe look up the tags, misses
    allocate the lowest free slot, and a pair with a miss or a pending tile is
-   marked for replay. A pair whose lanes need one bank is issued as lane 0
-   and, in the next cycle, lane 1.
+   marked for replay. The cycle's input names one slot, or none, whose lines
+   the raster has passed, and a probe may take that slot as well. A pair
+   whose lanes need one bank is issued as lane 0 and, in the next cycle,
+   lane 1.
 #. A front-end pair that the compare could not take joins the tail of the
    queue. ``pair_hold`` for the next cycle is set while the queue or a split
    pair's second lane holds work.
@@ -960,14 +1036,16 @@ two threads.
 ================  ======  =========  ===========  ==========  ========
 Model             Slots   States     Rules fired  Time        Verdict
 ================  ======  =========  ===========  ==========  ========
-Message model     2       128,403    921,766      7 s         no error
-Pipeline model    2       234,099    3,016,491    59 to 65 s  no error
+Message model     2       2,663,207  23,690,604   148 s       no error
+Pipeline model    2       245,353    7,187,161    124 s       no error
 ================  ======  =========  ===========  ==========  ========
 
-The message model also reached these cases, each in thousands of states: a
-demand miss that takes a slot with an unused prefetched tile, a demand that
+The message model also reached these cases, each at least 300 times: a
+demand miss that takes a slot with an unused prefetched tile, a waiting probe
+that takes a prefetched tile whose lines the raster has passed, a demand that
 meets a prefetch fill, bursts of two tiles on the bus, an error response on
-the odd row, and a frame start that clears valid tags.
+the odd row, and a frame start that clears valid tags. Most of the message
+model's time goes to the liveness checks.
 
 Rules the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -999,11 +1077,11 @@ testbench scenario.
 3. **Unused prefetches fill every slot.** Probes fill both slots with tiles
    that no lane reads, and a demand miss finds no victim. The probes cannot
    evict them either, and the model deadlocks. *Rule:* a demand miss may
-   evict a filled slot that holds an unused prefetched tile, a prefetch
-   allocation may not. *Scenario:* a mesh whose displacement changes sharply
-   8 to 16 rows below the current line, so the lookahead probes tiles that
-   the lanes never read, until every tag entry holds one. The frame must
-   complete with correct pixels.
+   evict any filled slot that no pair holds, live or not, and a prefetch
+   allocation only a slot whose lines the raster has passed. *Scenario:* a
+   mesh whose displacement changes sharply 8 to 16 rows below the current
+   line, so the lookahead probes tiles that the lanes never read, until every
+   tag entry holds one. The frame must complete with correct pixels.
 
 4. **Pending slot taken as victim.** One lane misses tile A and allocates
    slot 1. The other lane misses tile B and takes slot 1 again, so the first
@@ -1052,6 +1130,22 @@ testbench scenario.
    followed directly by more pairs, with the fill answered only after the
    first replay. The stream must keep raster order.
 
+10. **Waiting probe at the end of a frame.** A probe finds both slots live
+    and waits. The frame's last pair passes, the raster stops, no slot dies
+    any more, and the probe port never empties, so the cache never goes idle
+    and the next frame never starts. *Rule:* a waiting probe is dropped once
+    the frame's last pair has passed the tag stage. *Scenario:* a stripe whose
+    last lines need more tiles than the tag store holds, with the lookahead
+    running past the last line, followed by a queued frame that must start.
+
+11. **Waiting probe before the first pair.** The lookahead probes its lead,
+    the probes fill both slots, and the next probe waits. The raster holds
+    its first pair until the probe port is empty, so no slot can die. *Rule:*
+    before the frame's first pair, a probe that finds no slot is dropped at
+    once. *Scenario:* a stripe of 2,048 pixels, whose lead of two sampled
+    lines needs far more tiles than the tag store holds, must start and
+    complete.
+
 What the models decided
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1070,8 +1164,10 @@ What the models decided
 - A burst with an error response is written like any other and completes its
   tile, so a slot never keeps quads of the tile it held before. The error
   bit and count are set, and the output pixels from that tile are undefined.
-- A probe that finds no slot it may take is not accepted, and the lookahead
-  tries again.
+- A probe that finds no slot it may take waits and holds the lookahead. It
+  is dropped when the raster passes its line, after the frame's last pair,
+  and before the frame's first pair (counterexamples 10 and 11). Without
+  those drops a waiting probe can hold a frame for ever.
 - A demand request that meets a prefetch fill keeps it at prefetch priority.
   The fill turns into an unused prefetched tile, which the replayed request
   then reads.
@@ -1087,6 +1183,12 @@ What the models leave out
 - Victims in the pipeline model are the lowest free slot, and the age order
   is covered only by the message model.
 - The pipeline model does not combine a probe and fill data in one cycle.
+- Line numbers are not modelled. The message model lets the raster pass a
+  slot's lines, or a waiting probe's line, at any time between the frame's
+  first and last pair, which covers every order of line ends, and the
+  pipeline model names a passed slot in each probe cycle. Neither model
+  holds the prefetch queue, so a probe that waits for room in it is not
+  modelled.
   ``stream_hold``, parity, BIST and resets are not modelled.
 - Stages 2 to 6 of the pipeline model carry no slot reference, which allows
   more evictions than the design does.
