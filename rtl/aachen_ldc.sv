@@ -458,6 +458,7 @@ module aachen_ldc import ldc_pkg::*; (
   logic       probe_valid;
   logic [7:0] probe_tile_x;
   logic [8:0] probe_tile_y;
+  logic [5:0] probe_line;
   logic       probe_ready;
 
   ldc_lookahead u_lookahead (
@@ -484,6 +485,7 @@ module aachen_ldc import ldc_pkg::*; (
     .probe_valid     (probe_valid),
     .probe_tile_x    (probe_tile_x),
     .probe_tile_y    (probe_tile_y),
+    .probe_line      (probe_line),
     .probe_ready     (probe_ready),
     .lead_done       (lead_done)
   );
@@ -546,7 +548,9 @@ module aachen_ldc import ldc_pkg::*; (
     .probe_valid       (probe_valid),
     .probe_tile_x      (probe_tile_x),
     .probe_tile_y      (probe_tile_y),
+    .probe_line        (probe_line),
     .probe_ready       (probe_ready),
+    .raster_line       (raster_line_index[5:0]),
     .stream_hold       (stream_hold),
     .pixels_valid      (pixels_valid),
     .pixels            (pixels),
