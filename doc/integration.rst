@@ -8,10 +8,13 @@ slave. The SoC carries two blocks, and each serves four cameras. The ports and
 registers are specified in the interface description, and these notes cover
 what the chip around the block must provide.
 
-These notes describe release 1.0 (commit ``a24dd9d``). Their figures come
-from run 019, the clean ``make signoff`` of the same design. The release
-run (run 021), a clean ``make signoff`` of ``a24dd9d`` with the release
-bars, built the same final database and gave the same figures.
+The layout, timing and power figures in these notes come from run 019, the
+clean ``make signoff`` of release 1.0 (commit ``a24dd9d``). The release run
+(run 021), a clean ``make signoff`` of ``a24dd9d`` with the release bars,
+built the same final database and gave the same figures. The RTL described
+here differs from that release in its frame completion, in mesh accesses
+during a core reset, in the widest stripes and in the tag unit's victim
+rule, and the run records hold no flow run of it yet.
 
 Clocks
 ------
@@ -418,6 +421,9 @@ Firmware notes
   overwrites the tile cache and both mesh halves, so load the mesh again
   afterwards.
 - After a core reset alone the registers and the mesh are kept, the running
-  frame is lost and ``ERROR_STATUS[5]`` is set. After a configuration reset
-  alone the registers and the queued commands are cleared, so set them up
-  again. A frame that was running then completes without being reported.
+  frame is lost and ``ERROR_STATUS[5]`` is set. A mesh access that gets
+  SLVERR during a core reset has had no effect and can be repeated once the
+  reset has ended. After a configuration reset alone the registers and the
+  queued commands are cleared, so set them up again. A frame that was
+  running then completes without being reported, and its mesh half stays in
+  use until it does.

@@ -147,7 +147,8 @@ Offset   Name                  Access  Fields
 0x0000   ``ID``                RO      0x4C44_0100
 0x0004   ``CONTROL``           WO      [0] ``BIST_START``: write 1 to run the memory
                                        test. Ignored unless the block is idle (no
-                                       command queued or running, BIST not running).
+                                       command queued or running, BIST not running,
+                                       core not in reset).
                                        [1] ``CLEAR_COUNTS``: write 1 to clear the
                                        two error counters
 0x0008   ``STATUS``            RO      [0] frame running, [2:1] commands queued
@@ -219,8 +220,21 @@ stored.
 A mesh access to a half that a queued or running frame command uses gets
 SLVERR and has no effect. A write so refused also sets ``ERROR_STATUS[3]``.
 A mesh write that gets SLVERR changes nothing, the staging register
-included. The half becomes free when the last frame that names it has
-completed.
+included. A half is in use from the ``FRAME_CMD`` write that names it until
+the last frame that names it has completed (section "Access rules") or has
+been aborted by a core reset.
+
+The mesh halves cannot be reached while the core's logic is in reset
+(section "Resets"). The rest of the register port works as usual then.
+
+- A mesh read or write that the slave serves while the core is in reset gets
+  SLVERR and has no effect, on the staging register as well. It sets no
+  ``ERROR_STATUS`` bit, except that a write to a half in use still sets
+  ``ERROR_STATUS[3]``.
+- A mesh access already sent to the mesh store when the core enters reset
+  completes with OKAY and takes effect if the store had already acknowledged
+  it. Otherwise it gets SLVERR and has no effect.
+- No response waits for the end of the reset.
 
 Errors
 ~~~~~~
@@ -243,16 +257,18 @@ Access rules
   its half is also in use.
 - While BIST runs both halves count as in use, so every mesh access gets
   SLVERR and ``STATUS[8:7]`` reads 2'b11.
-- ``BIST_START`` is also ignored while the core is in reset.
 - When an event and a W1C clear of the same bit meet on one edge, the event
   wins. ``IRQ_STATUS[1]`` is set by every error event.
 - A ``FRAME_CMD`` write that meets the start of a frame on the same edge, with
   two commands waiting, is refused.
-- A frame completes once its last beat has been accepted and every fill
-  that it started has been written. A core reset before that reports it
-  aborted (``ERROR_STATUS[5]``).
-- ``STATUS[0]`` is high from the moment the core takes a command until its
-  completion is seen. On the register edge where the start of a queued frame
+- A frame completes once its last beat has been accepted, every fill that
+  it started has been written and every mesh read that it made has returned
+  (specification, section "Frame start and completion"). Completion is
+  counted in ``FRAME_COUNT`` and sets ``IRQ_STATUS[0]``. A core reset before
+  completion reports the frame aborted (``ERROR_STATUS[5]``).
+- ``STATUS[0]`` is high from the moment the core takes a command until the
+  frame has completed and its completion has been seen, or until a core
+  reset aborts it. On the register edge where the start of a queued frame
   is seen, ``STATUS`` shows that frame both running ([0]) and still queued
   ([2:1]). ``STATUS[6:4]`` and ``BIST_RESULT`` show core state and are kept
   through a ``cfg_rst_n`` reset.
@@ -271,12 +287,16 @@ Case                                       Outcome
 =========================================  ================================================
 Mesh write into a half that a queued or    SLVERR, the word is not written,
 running frame uses                         ``ERROR_STATUS[3]`` is set
-``FRAME_CMD`` while a frame runs           queued, starts after the running frame ends;
-                                           two may wait
+``FRAME_CMD`` while a frame runs           queued, starts once the running frame has
+                                           completed (section "Access rules"); two may
+                                           wait
 ``FRAME_CMD`` with two waiting             SLVERR, dropped, ``ERROR_STATUS[4]``
 ``BIST_START`` while a frame is queued or  ignored
 running
 ``FRAME_CMD`` while BIST runs              queued; the frame starts after BIST ends
+Mesh access and a core reset               SLVERR and no effect, unless the mesh store
+                                           had acknowledged the access before the reset
+                                           (section "Mesh window")
 Lanes of one pair that need one bank at    one read serves both lanes
 one index
 Lanes of one pair that need one bank at    lane 0 is read, lane 1 one cycle later; the
@@ -315,16 +335,18 @@ falls. The first transfer after a reset can complete in the first cycle after
 the domain leaves reset.
 
 ``core_rst_n`` alone
-  Aborts the running frame: its remaining output is not sent, and
-  ``ERROR_STATUS[5]`` is set once the reset ends. The tile cache is emptied.
-  ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low during the
-  reset. The NoC bridge must be reset with ``core_rst_n``, because read data
-  of a burst issued before the reset is not expected afterwards. The mesh
-  contents are kept, the registers and queued commands are kept, and the next
-  queued frame starts once the reset has ended. A BIST run is abandoned and
-  reads as not done. Error events and parity counts that the core has not
-  yet passed to the registers when it enters reset, those of at most its
-  last seven core cycles, are lost.
+  Aborts a frame that has not completed. Its remaining output is not sent,
+  and ``ERROR_STATUS[5]`` is set once the reset ends. The tile cache is
+  emptied. ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low
+  during the reset. The NoC bridge must be reset with ``core_rst_n``, because
+  read data of a burst issued before the reset is not expected afterwards.
+  The registers and queued commands are kept, and the next queued frame
+  starts once the reset has ended. The register port stays usable during the
+  reset. The mesh contents are kept, and a mesh access during the reset
+  follows section "Mesh window". A BIST run is abandoned and reads as not
+  done. Error events and parity counts that the core has not yet passed to
+  the registers when it enters reset, those of at most its last seven core
+  cycles, are lost.
 
 ``cfg_rst_n`` alone
   Clears every register, the staging register, the interrupt and the queued
@@ -333,10 +355,8 @@ the domain leaves reset.
   whose address and data were both taken before the reset may or may not
   take effect, and its response is dropped. A running frame continues with
   the parameters that it latched at its start, and its completion is not
-  reported. Its mesh half stays protected until it ends.
-
-A frame whose completion a ``cfg_rst_n`` reset made unreported is not
-reported as aborted by a ``core_rst_n`` reset either.
+  reported. Its mesh half stays in use until it completes or a core reset
+  aborts it, and such an abort is not reported either.
 
 Memory test
 -----------

@@ -178,16 +178,29 @@ core to config      Every event (``frame_done``, error events) is a pulse of exa
                     pulses, and config adds each count once. Levels
                     (``frame_running``, ``running_half``, BIST status) change at
                     most once in two core cycles.
-mesh access         Four-phase: config raises ``mesh_req`` with ``mesh_we``,
-                    ``mesh_half``, ``mesh_word`` and ``mesh_wdata`` (128 bits) held;
-                    the mesh store answers with ``mesh_ack`` and ``mesh_rdata``
-                    held until ``mesh_req`` falls, then drops ``mesh_ack``.
+mesh access         Four-phase. Config raises ``mesh_req`` and holds it with
+                    ``mesh_we``, ``mesh_half``, ``mesh_word`` and ``mesh_wdata``
+                    (128 bits). The mesh store answers with ``mesh_ack`` and
+                    ``mesh_rdata``, holds them until ``mesh_req`` falls and then
+                    drops ``mesh_ack``. In reset the store acknowledges no new
+                    request but keeps an acknowledge already given until
+                    ``mesh_req`` falls, because the acknowledged write reaches its
+                    macro on the next edge. Config raises no request while the
+                    core is in reset, and withdraws one that has no acknowledge
+                    when the reset asserts.
+raster to           ``lookahead_run`` is high from the frame's ``start`` to the
+lookahead           cycle in which the raster emits the frame's last pair.
+                    ``lookahead_stopped`` is high while the lookahead offers no
+                    probe and issues no mesh read. ``lead_done`` rises once the
+                    lookahead has probed its lead at the frame's start.
 address to tag      ``pair_valid`` with ``pair_request_t``. ``pair_valid`` is never
                     high while ``pair_hold`` is high. ``pair_hold`` comes from a
                     register in ``ldc_tag``.
 lookahead to tag    One tile a handshake: ``probe_valid``, ``probe_tile_x``,
-                    ``probe_tile_y``, ``probe_ready``. Tiles outside the source
-                    frame are never probed.
+                    ``probe_tile_y``, ``probe_line`` (the low six bits of the
+                    sample's line index), ``probe_ready``. Tiles outside the
+                    source frame are never probed. ``probe_valid`` may fall
+                    without a handshake, when ``lookahead_run`` falls.
 crossbar to filter  ``pixels_valid`` with ``pair_pixels_t``, six cycles after the
                     pair's tag compare. No stall.
 filter to stream    ``result_valid`` with ``pair_result_t``. No stall.
@@ -199,16 +212,45 @@ SRAM wrapper        ``ldc_sram_256x128`` registers the macro output: read data a
                     ``ldc_bist``.
 ==================  ================================================================
 
+Frame start and completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ldc_raster`` takes the command at the head of the queue once the previous
+frame has completed, while the tile cache is idle and BIST is not busy. It
+latches the parameters then and holds them until it takes the next command.
+After a wake-up of five cycles, which covers the opening of the clock gates,
+it sends ``start`` and ``invalidate``. The first pair then waits for the
+start-up of section "Tags and replay".
+
+The lookahead works only while ``lookahead_run`` is high. Once the raster has
+emitted the frame's last pair, the lookahead emits no sample, drops the
+probes that it has not yet offered and withdraws a probe that the tags have
+not accepted, and its vertex windows issue no further mesh read. Reads that
+were already granted still return.
+
+A frame completes once all of these hold:
+
+- its last beat has been accepted on the stream,
+- the tile cache is idle: every fill that it started has been written, no
+  probe is inside the tags, and the cache's error and parity events have
+  been sent,
+- the lookahead has stopped,
+- every walker read has returned from the mesh store and its parity event
+  has been sent.
+
+The raster then sends ``frame_done``, which config counts in ``FRAME_COUNT``
+and reports in ``IRQ_STATUS[0]``. Between frames no unit reads the mesh or
+probes the tags. ``start`` therefore finds the lookahead, the vertex
+windows, the interpolators and the mesh store's return pipeline empty, and
+it clears their counters and valid bits.
+
 A write to a frame parameter, such as a strength register, takes effect with
 the next ``FRAME_CMD`` write, which copies every frame parameter into the
-command. ``ldc_raster`` latches the parameters when it takes the command,
-which is never before the previous frame's last beat has been accepted on the
-stream, and holds them until the frame ends. Every pixel of a frame is
-therefore processed with that frame's parameters. The filters keep a
-registered copy of the strengths, which follows the latched set one cycle
-later. The first pair of a frame reaches the filters only after the
-five-cycle wake-up, the start-up wait and the lane pipeline, so it always
-meets the new copy.
+command. Every pixel of a frame is therefore processed with that frame's
+parameters, and every mesh read of a frame is made in the frame's own half.
+The filters keep a registered copy of the strengths, one cycle behind the
+latched set. The parameters are latched five cycles before ``start``, so the
+first pair always meets the new copy.
 
 Stripes
 -------
@@ -270,11 +312,13 @@ The walkers share the two macros of the active half. The four lane rows are
 served round robin, and the lookahead walker takes only the cycles that they
 leave free. We chose this because the line restarts of the lanes need about
 three quarters of one macro's read slots at 64-pixel stripes, and a plain
-round robin over all six rows stalled the lanes. Rows are packed in order, so
-the two rows of a band often lie in one macro, and the walker then reads them
-in two grants. A word past a line's last word is read only when the last pixel
-needs it, so words that firmware never wrote are never read. Every walker read
-with a parity error is one mesh parity event.
+round robin over all six rows stalled the lanes. At stripes narrower than
+about 32 pixels the lanes leave few free cycles, and the lookahead can fall
+behind the raster. Rows are packed in order, so the two rows of a band often
+lie in one macro, and the walker then reads them in two grants. A word past a
+line's last word is read only when the last pixel needs it, so words that
+firmware never wrote are never read. Every walker read with a parity error is
+one mesh parity event.
 
 Because the pitches are powers of two, the weights come from shifts and adds.
 Each lane has two multipliers per interpolated value (dx, dy and three gains).
@@ -282,7 +326,8 @@ The lookahead interpolates dx and dy only, with the upper 8 bits of each
 weight, because it only chooses tiles to prefetch. It samples every eighth
 output line and every 8 pixels, widens each footprint by 8 pixels in x and
 down to the next sampled line in y, skips tiles already in the previous
-sample's rectangle, and runs on into the next stripe's first lines. Its words
+sample's rectangle, and runs on into the next stripe's first lines. It stops
+with the frame's last pair (section "Frame start and completion"). Its words
 come from its own 3-word windows.
 
 Firmware writes the adapted mesh into the inactive half through AXI4-Lite. It
@@ -290,7 +335,9 @@ applies the shift of the adaptation when it resamples the gains, following
 "A Novel Adaptive Shading Correction Algorithm for Camera Systems", Stage IV,
 and the scale is the per-channel strength register. A frame command names the
 half that it uses. Firmware can reach only a half that no queued or running
-frame uses, so its accesses do not compete with walker reads.
+frame uses, and a frame completes only once its last walker read has
+returned, so firmware accesses never compete with walker reads of their
+half. Mesh accesses during a core reset are refused (section "Resets").
 
 Tile cache
 ----------
@@ -357,8 +404,11 @@ ports. An entry holds:
 - the last output line known to need the tile, and a dead flag,
 - an age for replacement.
 
-Each lane's footprint can touch up to four tiles, so the pair is compared on
-eight ports, and the lookahead probes on a ninth.
+A pass of the tag stage looks up a window of 2 x 2 tiles on four compare
+ports, and the lookahead probes on a fifth. Each lane's footprint touches at
+most 2 x 2 tiles. A pair whose lanes together need tiles outside one window
+is issued as two passes, lane 0 and then lane 1, as a pair with a bank
+conflict is (section "Tile cache").
 
 Output lines are counted by the raster's line index, which runs on across
 stripes, so a stripe's first line follows the previous stripe's last. The
@@ -376,29 +426,35 @@ An entry is never the victim while its fill is pending, or while a pair in
 the hit path or in the replay queue refers to it. Of the others, a free entry
 is taken first and then a dead one. A prefetch takes nothing else, so it
 never evicts a tile that a line ahead of the raster still needs. A demand
-miss falls back to the least recently used live entry, so it always
-progresses. A miss that finds no entry to replace stays in the replay queue
-until one frees.
+miss falls back to a live entry, one not used since the last aging where it
+can, so it always progresses. A miss that finds no entry to replace stays in
+the replay queue, and is issued again once a tile completes or after 15
+cycles.
 
-All tags are invalidated before the first lookup of each frame and after
-BIST, both once every outstanding fill has been written. A tile of one frame
-cannot hit in the next, even when the tile coordinates repeat.
+All tags are invalidated by the frame's ``start``, before its first lookup.
+The raster takes a frame only while the tile cache is idle (section "Frame
+start and completion"), so no fill is then outstanding. A tile of one frame
+cannot hit in the next, even when the tile coordinates repeat, and no tag
+survives BIST, which runs only between frames.
 
 The hit path from the tag compare register to the filter input register is
 six cycles long and has no stall (section "Main sizes and margins"). A pair
 that misses, or that hits a tile still pending, is not dropped. It and every
 younger pair already in the hit path enter the replay queue, which holds six
-pairs, and are issued again in order from the tag stage. ``pair_hold``, a
-registered signal, holds the front end while the queue is not empty. The
-output order is therefore always the stripe order of section "Stripes".
+pairs, and are issued again in order from the tag stage, so the output
+order is always the stripe order of section "Stripes". ``pair_hold``, a
+registered signal, holds the front end once five pairs are held, so the
+queue never overflows.
 
-The lookahead walker runs 8 to 16 output rows ahead of the lanes inside the
-stripe. It samples a line every 8 output rows, and on that line every 8
-pixels and both ends of the stripe line. Each probe covers the sample's
-footprint widened by the sample spacing, so the tiles between samples and
-the stripe's outer tile columns are fetched ahead too. Probes are clipped to
-the source frame. A probe that misses allocates an entry and requests a
-fill. Demand fills go ahead of prefetch fills.
+The lookahead walker samples a line every 8 output rows, and on that line
+every 8 pixels and both ends of the stripe line. It starts a sampled line
+only while that line is less than 16 lines ahead of the raster's line, by
+the line index, so near the end of a stripe it samples the first lines of
+the next. Each probe covers the sample's footprint widened by the sample
+spacing, so the tiles between samples and the stripe's outer tile columns
+are fetched ahead too. The probe's tile range is clamped to the source
+frame, as the lanes' footprints are. A probe that misses allocates an entry
+and requests a fill. Demand fills go ahead of prefetch fills.
 
 A probe that misses while no free or dead entry exists, or while the fill
 engine's prefetch queue is full, waits in the tag unit and holds the
@@ -416,11 +472,10 @@ is then what the entries and the fill engine allow. Every frame completes,
 because a waiting probe never holds a pair.
 
 At the start of a frame the raster holds its first pair until the lookahead
-has probed the lines within its lead (it stops once it is 16 rows ahead of
-line 0) and the cache has no fill outstanding. The tiles of the first lines
-are then in the cache before the lanes ask for them, and the stream does not
-stall on a start-up fill. The wait is a fill round trip or two and comes
-before the frame's first beat.
+has probed every sampled line less than 16 lines after line 0 and the tile
+cache is idle. The tiles of the first lines are then in the cache before the
+lanes ask for them, and the stream does not stall on a start-up fill. The wait
+is a fill round trip or two and comes before the frame's first beat.
 
 Fill
 ----
@@ -550,6 +605,14 @@ What a reset of one domain alone does is given in the interface description,
 section "Resets". A running frame keeps the parameters that it latched at its
 start through a ``cfg_rst_n`` reset.
 
+The register port stays usable while the core is in reset. ``ldc_config``
+takes one of the core's reset copies as a level (``core_in_reset``) and uses
+it to report an aborted frame, to ignore ``BIST_START`` and to refuse mesh
+accesses. The mesh store is reset with the core and acknowledges nothing
+then, so a mesh access that waited for it would hold the slave, which serves
+one transaction at a time, until the reset ended. The outcome of each mesh
+access is given in the interface description, section "Mesh window".
+
 Modes
 ~~~~~
 
@@ -567,8 +630,8 @@ Clock gates
 
 Clock gates (``ldc_clock_gate`` around an ``ICGx*_ASAP7_75t_R`` cell) stop the
 ``core_clk`` units that have no work. A frame is in flight from the cycle that
-``frame_cmd_valid`` rises until its last beat has been accepted on the
-stream.
+``frame_cmd_valid`` rises until it has completed (section "Frame start and
+completion").
 
 ========================================  ======================================
 Gated units                               Clock runs while
@@ -579,7 +642,9 @@ filters, ``ldc_stream``
 ``ldc_fill``, ``ldc_crossbar``, tile      outstanding or not yet written, or
 banks                                     the tags are being invalidated
 ``ldc_mesh_store``, mesh banks            a frame is in flight, or a firmware
-                                          mesh access is pending
+                                          mesh access is pending, or walker
+                                          reads are in flight or parity events
+                                          are still to be sent
 ``ldc_bist``                              BIST runs
 ========================================  ======================================
 
@@ -754,7 +819,7 @@ The six cycles of the hit path each fit that budget:
 =====  =================  ======================================================
 Cycle  Stage              Work
 =====  =================  ======================================================
-1      tag compare        up to eight tiles of 17 bits against every entry,
+1      tag compare        up to four tiles of 17 bits against every entry,
                           hit and slot encode, bank and index of each quad,
                           the lane-pair conflict check
 2      arbitration        one grant per bank with the index compare and the
@@ -1192,9 +1257,9 @@ What the models decided
   is dropped when the raster passes its line, after the frame's last pair,
   and before the frame's first pair (counterexamples 10 and 11). Without
   those drops a waiting probe can hold a frame for ever.
-- A demand request that meets a prefetch fill keeps it at prefetch priority.
-  The fill turns into an unused prefetched tile, which the replayed request
-  then reads.
+- A demand request that meets a prefetch fill in flight does not raise the
+  fill's priority. The request is replayed until the fill completes and then
+  reads the tile, and its use keeps the entry live.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
