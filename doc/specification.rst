@@ -1007,11 +1007,22 @@ address (2 lanes)          1,752     219
 The plan's estimate of about 50,000 cells did not hold. The exact
 interpolation multipliers (ten a lane, 16 by up to 17 bits) and the filters
 take 63,000 cells, and the tag store's five compare ports over 64 entries
-18,500. ``TAG_ENTRIES`` was then measured at 64, 48 and 32 entries, each with
-a synthesis by the flow and the whole bench on the same RTL. Tag-store cells
-are the tag unit's row of the synthesis cell report. The sheared frame of
+18,500. The run records hold no synthesis by the flow of the current tag
+unit, whose line ages add a six-bit line and a compare to every entry. A
+generic count of the current ``ldc_tag`` (Yosys ``synth`` with the slang
+front end, no cell library) gives 23,954 cells, 3,137 of them flip-flops.
+
+Run 012 measured ``TAG_ENTRIES`` at 64, 56, 48 and 32 entries, each with the
+whole bench on the same RTL and all but 56 with a synthesis by the flow.
+Tag-store cells are the tag unit's row of the synthesis cell report. The
+fisheye column is the 128 x 96 window at output column 0 of the reference
+frame, which was then the bench's sustained figure. The sheared frame of
 ``fisheye`` (pitch 8, 64-pixel stripes, a slope of 0.25) came into the bench
-after the first two columns were measured.
+after the syntheses and was not run at 32 entries. The figures are those of
+run 012,
+whose tag unit protected unused prefetched tiles from prefetch allocations
+and dropped a probe that found no entry within 15 cycles. They have not
+been measured again with the current tag unit.
 
 =======  ==========  ==========  ==========  ==========  ==========
 Entries  Cells       Tag store   Fisheye     Sheared     ``virus``
@@ -1023,11 +1034,38 @@ Entries  Cells       Tag store   Fisheye     Sheared     ``virus``
 32       167,088     12,560      1.4423      not run     30,915
 =======  ==========  ==========  ==========  ==========  ==========
 
-At 56 and 48 entries the sheared frame falls to 1.30 and 1.49 pixels per
-cycle, below the rated 1.6, and at 32 entries the lens frame does too and the ``hazards`` run
-fails (a burst is never issued for one tile row). ``TAG_ENTRIES`` therefore
-stays at 64. Forty-eight entries would have saved 2,924 cells. The runs are
-kept in the run record of the entry-count trial.
+In run 012 the sheared frame fell to 1.30 and 1.49 pixels per cycle at 56
+and 48 entries, below the rated 1.6, and at 32 entries the window did too
+and the ``hazards`` run failed (a burst was never issued for one tile row).
+``TAG_ENTRIES`` therefore stays at 64. Forty-eight entries would have saved
+2,924 cells. The runs are kept in the run record of the entry-count trial.
+
+The ``fisheye`` run now measures the sustained rate on three full-height
+128-pixel stripes of the reference frame (output columns 0 to 127, 1,792 to
+1,919 and 3,712 to 3,839), each run as a 128 x 2,160 frame from the
+150-cycle memory, and reports the lowest of them as
+``sustained_pixels_per_cycle``. The 128 x 96 window remains as an extra
+figure. The bench run of the sign-off command (``signoff run --only
+design,bench``) on the RTL of commit ``2f82a9a``, at 64 entries, gave these
+figures:
+
+===================================  ==========
+Figure                               Value
+===================================  ==========
+stripe at columns 0 to 127           2.0000
+stripe at columns 1,792 to 1,919     2.0000
+stripe at columns 3,712 to 3,839     2.0000
+``sustained_pixels_per_cycle``       2.0000
+window, 128 x 96                     2.0000
+sheared frame                        2.0000
+``hit_pixels_per_cycle``             2.0000
+``virus_cycles``                     9,016
+===================================  ==========
+
+That run passed 15 of its 16 items. ``hazards`` failed, because the burst
+that it delays (the last row of tile (6, 7) of the first tail frame)
+returned before that frame had ended, so the run's check of a burst
+outstanding at a frame's end found none.
 
 Tile cache protocol models
 --------------------------
