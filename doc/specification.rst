@@ -474,8 +474,14 @@ because a waiting probe never holds a pair.
 At the start of a frame the raster holds its first pair until the lookahead
 has probed every sampled line less than 16 lines after line 0 and the tile
 cache is idle. The tiles of the first lines are then in the cache before the
-lanes ask for them, and the stream does not stall on a start-up fill. The wait
-is a fill round trip or two and comes before the frame's first beat.
+lanes ask for them, and the stream does not stall on a start-up fill. The
+wait comes before the frame's first beat, once a frame, because the
+lookahead runs on across stripes. It is about 1,000 to 1,300 cycles at a
+128-pixel stripe with a 150-cycle memory, since the lead covers about three
+tile rows of the stripe, up to 30 tiles, and the fill engine completes a
+tile about every 38.5 cycles (section "Lookahead lead"). In the ``fisheye``
+run on the RTL of ``2f82a9a`` the first beat of the three full-height
+stripes came 1,005, 1,284 and 1,005 cycles after ``start``.
 
 Fill
 ----
@@ -1282,12 +1288,14 @@ What the models decided
   pairs that the replay rule names, and with this rule the queue never holds
   more than two pairs. Six entries are kept.
 - The victim protection for slots named by the hit path or the replay queue
-  never changed a victim choice in the model. The state count is the same
-  with the protection removed. Only the pair at the head of the queue has
-  been compared, and a pair past the compare reads its bank before fill data
-  for a new tile can reach it. The protection stays in the design as margin.
-  Correctness rests on fill data reaching a bank no earlier than two cycles
-  after its slot is allocated, which the AXI round trip always gives.
+  is needed in the pipeline model. With it removed, the model fails after
+  447 states: lane 1 of a split pair waits in the compare register, a probe
+  takes its slot once the raster has passed the slot's lines, and the pass
+  then finds its slot pending on another tile. The model checks the tag at
+  arbitration. Fill data reach a bank no earlier than two cycles after the
+  slot is allocated, which the AXI round trip always gives, so in the design
+  such a read would still return the old tile's quads. The protection stays
+  in the design.
 - A burst with an error response is written like any other and completes its
   tile, so a slot never keeps quads of the tile it held before. The error
   bit and count are set.
