@@ -7,9 +7,9 @@ The fix is now part of the specification, and the last column names the bench
 run, protocol model or flow run that covers it.
 
 Bench runs are ``smoke``, ``hits``, ``fisheye``, ``virus``, ``conflicts``,
-``stall``, ``registers``, ``resets``, ``errors``, ``bist`` and ``idle``. The
-protocol models are the tile-cache message model and the tile-cache pipeline
-model.
+``stall``, ``registers``, ``resets``, ``errors``, ``bist``, ``idle`` and
+``hazards``. The protocol models are the tile-cache message model and the
+tile-cache pipeline model.
 
 First reading
 -------------
@@ -70,7 +70,7 @@ First reading
      - medium
      - The lookahead also samples both ends of each stripe line, and each
        probe covers the footprint widened by the sample spacing.
-     - ``fisheye`` on a corner stripe
+     - ``fisheye`` on the three full-height stripes and the corner window
    * - R5
      - Pitch 8, stripe 1 restarting at x = 128. The odd row needs words 7 and
        8, but the walker holds only one word ahead, so each line starts with a
@@ -169,8 +169,9 @@ held for the plan, and each was fixed in the design.
        stripe where the lookahead overshoots, they pile up until every entry
        is pending, referenced or unused, and a demand miss finds no victim.
      - high
-     - A demand miss may evict an unused prefetch. Only prefetch allocations
-       respect the protection of unused prefetches.
+     - A demand miss may evict any filled entry that no pair holds. A
+       prefetch takes only a free entry or one whose last line the raster
+       has passed (D4).
      - message model, ``hazards`` (68 tile rows with an unused prefetch
        each, more than the 64 tag entries)
    * - S2
@@ -191,14 +192,16 @@ held for the plan, and each was fixed in the design.
      - The cache clocks (tags, arbiter, tile banks, fill engine) run until
        every burst has returned and been written.
      - message model, ``hazards`` (a burst held back 1,000 cycles past the
-       end of a frame)
+       end of a frame). On the RTL of ``2f82a9a`` the burst that the run
+       delays returns before the frame ends, so the run fails and this
+       check is open.
    * - S4
      - Two frames from different source buffers with the same tile
        coordinates. Tags left valid from the first frame hit in the second,
        which then reads the old frame's pixels.
      - high
-     - All tags are invalidated before each frame's first lookup and after
-       BIST, once every outstanding fill has been written.
+     - All tags are invalidated at each frame's start, which comes only
+       while the tile cache is idle, and BIST runs only between frames.
      - ``smoke`` with two frames from different buffers, ``bist`` followed by
        a frame
    * - S5
@@ -261,9 +264,10 @@ list, gave SIGNOFF PASS with every own check passing
        was never tried.
      - medium
      - The slot index is ``$clog2(TAG_ENTRIES)`` bits, and every table
-       follows the count. Measured at 64, 56, 48 and 32 entries. Below 64
-       the sheared ``fisheye`` frame misses 1.6 pixels per cycle, so the
-       count stays at 64 (specification, section "Die size").
+       follows the count. Measured at 64, 56, 48 and 32 entries with the
+       tag unit of run 012. Below 64 the sheared ``fisheye`` frame missed
+       1.6 pixels per cycle, so the count stays at 64 (specification,
+       section "Die size").
      - the entry-count trial (run 012), ``fisheye``
    * - F2
      - The clock tree was balanced on placement estimates that read each
@@ -369,3 +373,90 @@ list, gave SIGNOFF PASS with every own check passing
      - ``signoff run --only coverage,mutants`` on the closure RTL, and
        the sign-off of runs 017, 018 and 019: 29 of 30 and 20 of 20
        mutants caught
+
+Defects found after release 1.0
+-------------------------------
+
+Four defects of release 1.0 were found after its sign-off, and each is now
+covered by a bench case. The fix of D4 changes the tile cache's prefetch
+rules, which are part of the architecture, so the protocol models were
+updated with it and run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A frame of 22 x 136 at stripe 4, followed by a frame from the other
+       mesh half. At stripes narrower than about 32 pixels the lookahead
+       lags the raster, and the frame completed with the lookahead still
+       inside a line. Its vertex windows went on reading the old line from
+       the new half, and the next start cleared their counters while those
+       reads were in the mesh store's return pipeline. A window was left
+       with no space, the lookahead never finished its lead, and the second
+       frame never started (``STATUS`` 0x101). The stale reads could also
+       count mesh parity errors on a correct frame.
+     - high
+     - The lookahead stops with the frame's last pair: it emits no sample,
+       drops the probes still to come, withdraws an unaccepted probe, and
+       its vertex windows issue no further read. A frame completes only
+       once the lookahead has stopped and every walker read has returned
+       with its parity event sent (specification, section "Frame start and
+       completion").
+     - ``smoke``: the ``handover`` case, three narrow frames, each followed
+       by a one-beat frame whose beat must come within 600 cycles of its
+       ``FRAME_CMD`` write, with ``PARITY_COUNT`` at 0
+   * - D2
+     - ``OUT_SIZE`` 4,090 x 1 at a full-width stripe. The lookahead stepped
+       its sample x in a 12-bit sum, which wrapped to 0 at 4,088, so its
+       first line never ended, the lead was never done and the frame sent
+       no beat (``STATUS`` 0x081).
+     - medium
+     - The sample x is stepped in a 13-bit sum, and the clip to the line's
+       last sample compares 13 bits. The other coordinate sums hold for
+       widths and stripes up to 4,094 and heights up to 4,095.
+     - ``hits``: the ``wide`` case, 4,090 x 1 and 4,094 x 1 at stripe
+       4,092, each ending within 20,000 cycles of its ``FRAME_CMD`` write
+       and at the hit rate
+   * - D3
+     - A mesh write during a core reset. The mesh store, held in reset,
+       never acknowledged it, and the slave, which serves one transaction at
+       a time, held the write and every later register access until the
+       reset ended (``BVALID`` 3,009 cycles after the pin fell, in a reset
+       of 3,000 cycles).
+     - medium
+     - A mesh access served while the core is in reset gets SLVERR and has
+       no effect. One already sent to the mesh store is answered at once,
+       with OKAY if the store had acknowledged it (interface description,
+       section "Mesh window").
+     - ``resets``: a core reset of 3,000 cycles, in which a mesh write, an
+       ``ID`` read, a mesh read and a staging write are each answered within
+       12 cfg cycles, the mesh accesses with SLVERR, with the stored word
+       and the staged lanes unchanged, and a mesh write in the first cycle
+       after the reset gets OKAY
+   * - D4
+     - Full-height 128-pixel stripes of the reference frame at output
+       columns 0, 1,792 and 3,712 ran at 1.5821, 1.3824 and 1.5359 pixels
+       per cycle, below the rated 1.6. The bench had measured only a
+       96-line window (1.8237). On the middle stripe, 1,406 probes were
+       dropped after waiting 15 cycles for an entry, and 304 tiles were
+       fetched on demand.
+     - high
+     - Each tag entry holds the last output line that needs its tile and a
+       dead flag. A prefetch takes only a free or dead entry, and a demand
+       miss falls back to a live one. A probe that finds no entry waits,
+       and is dropped only when the raster passes its line, after the
+       frame's last pair, or before the first pair when no entry may be
+       taken (specification, section "Tags and replay"). The ``fisheye``
+       run measures three full-height stripes.
+     - ``make model``: message model PASS, 2,663,207 states, 148 s, and
+       pipeline model PASS, 245,353 states, 124 s. With either probe drop
+       removed, the message model finds a deadlock (counterexamples 10 and
+       11 of the specification). ``fisheye``: 2.0000 pixels per cycle on
+       each stripe in the bench run on the RTL of ``2f82a9a``
+       (specification, section "Die size")
