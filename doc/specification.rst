@@ -522,9 +522,10 @@ pair waits on it. It sets ``ERROR_STATUS[2]`` and is counted in
 ``AXI_ERROR_COUNT``.
 
 The clocks of the fill engine, the tags, the arbiter and the tile banks keep
-running until every burst has returned and been written, also after the last
-frame has ended. A core reset abandons the outstanding bursts, which is why
-the NoC bridge must be reset with ``core_rst_n``.
+running until every burst has returned and been written, and a frame
+completes only then (section "Frame start and completion"). A core reset
+abandons the outstanding bursts, which is why the NoC bridge must be reset
+with ``core_rst_n``.
 
 Memories
 --------
