@@ -431,6 +431,24 @@ can, so it always progresses. A miss that finds no entry to replace stays in
 the replay queue, and is issued again once a tile completes or after 15
 cycles.
 
+No two valid or pending entries ever hold the same tile. The four compare
+ports of a pass and the probe's compare port see the same tag state, and an
+allocation shows in the tags only from the next cycle, so a lane and a probe
+that name one absent tile in the same cycle both miss. Three allocation
+rules keep the tile to one entry:
+
+- at most one entry is allocated a cycle, and a demand allocation excludes a
+  prefetch allocation in that cycle,
+- a pass whose compare was made in the cycle of an allocation does not
+  allocate, and it is replayed at once without the 15-cycle wait,
+- a probe that missed at its compare allocates one cycle later at the
+  earliest. In every cycle that it waits it is compared with the allocation
+  of the previous cycle, and it is dropped when that allocation holds its
+  tile.
+
+A demand miss therefore always sees the allocations of every earlier cycle,
+and a probe sees those made after its compare before it can allocate.
+
 All tags are invalidated by the frame's ``start``, before its first lookup.
 The raster takes a frame only while the tile cache is idle (section "Frame
 start and completion"), so no fill is then outstanding. A tile of one frame
@@ -1091,8 +1109,8 @@ than five minutes counts as a failure and the model is cut down.
 
 Both models check the same four kinds of property:
 
-- ownership: a slot is filled by at most one fill, and a pending slot is never
-  a victim,
+- ownership: no two valid or pending slots hold the same tile, a slot is
+  filled by at most one fill, and a pending slot is never a victim,
 - data: a hit reads the tile that its tag names, never quads of an evicted
   tile or of an earlier frame,
 - order: responses are taken in request order, even and odd rows of a row pair
@@ -1109,10 +1127,11 @@ and marks it pending. Each slot carries a live flag in place of its last
 line. Allocation and every use set it, and the raster may clear it at any
 time between the frame's first and last pair. A probe may take only a free
 slot or one whose flag is clear. A probe that finds none waits and blocks the
-probe port, and it is dropped when the raster passes its line, after the
-frame's last pair, or before the first pair, which waits for the probe port
-to be empty. The fill engine issues the even and odd burst of a row
-pair back to back with one AXI ID, with up to four bursts outstanding. The bus
+probe port. It is dropped when the raster passes its line, after the
+frame's last pair, before the first pair, which waits for the probe port
+to be empty, or once a demand miss has allocated its tile. The fill engine
+issues the even and odd burst of a row pair back to back with one AXI ID,
+with up to four bursts outstanding. The bus
 returns a burst ahead of an older one only when their IDs differ, which with
 one ID means never. A response is OKAY or an error. The even row waits in the
 row buffer, the odd row completes the pair, and the pair waits in the write
@@ -1146,18 +1165,26 @@ contains, in this order:
    the replay queue, and no new pair is compared in that cycle.
 #. Otherwise lane 1 of a split pair, or the head of the replay queue, or the
    front end's pair, is compared. A pair that needs a reserved bank is held
-   back in the queue. Both lanes and the probe look up the tags, misses
-   allocate the lowest free slot, and a pair with a miss or a pending tile is
-   marked for replay. The cycle's input names one slot, or none, whose lines
-   the raster has passed, and a probe may take that slot as well. A pair
-   whose lanes need one bank is issued as lane 0 and, in the next cycle,
-   lane 1.
+   back in the queue. Both lanes look up the tags, a miss allocates the
+   lowest free slot, one slot a cycle, and a pair with a miss or a pending
+   tile is marked for replay. A pair whose lanes need one bank is issued as
+   lane 0 and, in the next cycle, lane 1.
+#. A probe that missed in an earlier cycle and is still held is dropped if
+   the previous cycle allocated its tile. Otherwise it allocates a slot if
+   this cycle made no demand allocation and a slot may be taken, and it
+   waits if not. The cycle's input names one slot, or none, whose lines the
+   raster has passed, and the probe may take that slot as well.
+#. A new probe looks up the tags as they stood at the start of the cycle,
+   so it does not see the allocations of steps 5 and 6. If it misses, it is
+   held for the next cycle. While a probe is held, the lookahead offers no
+   new one.
 #. A front-end pair that the compare could not take joins the tail of the
    queue. ``pair_hold`` for the next cycle is set while the queue or a split
    pair's second lane holds work.
 
-The model checks that a read granted at arbitration finds its slot valid on
-its tile, that the replay queue never overflows, that a fill write waits at
+The model checks that no two valid or pending slots hold the same tile, that
+a read granted at arbitration finds its slot valid on its tile, that the
+replay queue never overflows, that a fill write waits at
 most ``WRITE_BOUND + 2`` cycles, and that from every state all pairs in flight
 can still reach the filter.
 
@@ -1170,8 +1197,8 @@ two threads.
 ================  ======  =========  ===========  ==========  ========
 Model             Slots   States     Rules fired  Time        Verdict
 ================  ======  =========  ===========  ==========  ========
-Message model     2       2,663,207  23,690,604   148 s       no error
-Pipeline model    2       245,353    7,187,161    124 s       no error
+Message model     2       2,663,207  23,690,604   146 s       no error
+Pipeline model    2       493,767    15,336,033   238 s       no error
 ================  ======  =========  ===========  ==========  ========
 
 The message model also reached these cases, each at least 300 times: a
@@ -1179,7 +1206,9 @@ demand miss that takes a slot with an unused prefetched tile, a waiting probe
 that takes a prefetched tile whose lines the raster has passed, a demand that
 meets a prefetch fill, bursts of two tiles on the bus, an error response on
 the odd row, and a frame start that clears valid tags. Most of the message
-model's time goes to the liveness checks.
+model's time goes to the liveness checks. The pipeline model's states
+doubled when it gained the probe's second stage, and its run takes 238 of
+the 300 seconds allowed, most of them in the liveness check.
 
 Rules the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1280,6 +1309,29 @@ testbench scenario.
     lines needs far more tiles than the tag store holds, must start and
     complete.
 
+12. **Lane and probe allocate one tile.** A pair on tile A misses and
+    allocates slot 1 in the cycle in which the lookahead probes A. The
+    probe's compare sees the tags as they were before that allocation and
+    misses, and in the next cycle the probe allocates A in slot 2. Every
+    later lookup of A then matches two slots. The pipeline model fails after
+    16 states. *Rule:* a probe between its compare and its allocation is
+    compared with the previous cycle's allocation and dropped on a match,
+    and a demand allocation excludes a prefetch allocation in its cycle
+    (section "Tags and replay"). *Scenario:* a stripe narrower than 32
+    pixels, whose lookahead trails the raster, so that probes name the tiles
+    that the lanes miss in the same cycles. The testbench asserts that no
+    two valid or pending tag entries hold one tile, and every pixel must
+    match the reference model.
+
+13. **Waiting probe allocates a fetched tile.** A probe for tile C finds
+    both slots live and waits. A lane misses C and allocates it, and when
+    the other slot dies the waiting probe takes it for C as well. The
+    message model fails after 390,340 states. *Rule:* a waiting probe
+    allocates only while its tile is absent, and it is dropped once its
+    tile has been allocated. *Scenario:* as in counterexample 12, with a
+    stripe whose live tiles exceed the tag store, so that probes wait while
+    the lanes reach their tiles.
+
 What the models decided
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1318,7 +1370,14 @@ What the models leave out
   not modelled, and lanes on one bank always count as needing two indices.
 - Victims in the pipeline model are the lowest free slot, and the age order
   is covered only by the message model.
-- The pipeline model does not combine a probe and fill data in one cycle.
+- The pipeline model offers no new probe in a cycle in which fill data
+  arrive, and a held probe can take only a free slot in such a cycle. A held
+  probe is dropped only when the previous cycle allocated its tile.
+- The pipeline model compares and allocates for a pass in one cycle, so a
+  demand miss sees every earlier allocation. The design compares in one
+  stage and allocates in the next, and its rule that a pass compared in the
+  cycle of an allocation does not allocate is not modelled. The held probe
+  stands for the design's second probe stage.
 - Line numbers are not modelled. The message model lets the raster pass a
   slot's lines, or a waiting probe's line, at any time between the frame's
   first and last pair, which covers every order of line ends, and the

@@ -61,6 +61,11 @@ var
   reserved:    array [bank_t] of boolean;
   fill_write:  fill_write_t;
 
+  -- probe that missed at its compare and has not yet allocated
+  probe_held:  boolean;
+  held_tile:   tile_t;
+  last_alloc:  tile_t;   -- tile allocated in the previous cycle, undefined for none
+
   -- inputs of the current cycle, undefined between cycles
   offer:       pair_t;
   probe_tile:  tile_t;
@@ -177,9 +182,10 @@ begin
   tags[s].kind := k;
 end;
 
--- Both lanes look up their tile, a missing tile takes the lowest free slot, and a
--- pair that misses or meets a pending tile is marked for replay.
-procedure compare(var e: entry_t);
+-- Both lanes look up their tile. A missing tile takes the lowest free slot, one
+-- slot a cycle, and a pair that misses or meets a pending tile is marked for
+-- replay.
+procedure compare(var e: entry_t; var allocated: tile_t);
 var found: boolean;
 begin
   e.replay := false;
@@ -207,9 +213,10 @@ begin
         e.replay := true;
         undefine e.slot[l];
         for s: slot_t do
-          if !found & demand_victim(s, e) then
+          if !found & isundefined(allocated) & demand_victim(s, e) then
             found := true;
             allocate(s, e.pair[l].tile, Demand);
+            allocated := e.pair[l].tile;
             e.slot[l] := s;
           endif;
         endfor;
@@ -218,15 +225,25 @@ begin
   endfor;
 end;
 
-procedure probe(var e: entry_t; passed: passed_t);
+-- A held probe allocates one cycle after its compare at the earliest, and only
+-- in a cycle without a demand allocation. Its compare did not see the
+-- allocation of the cycle it was made in, so it is dropped when the previous
+-- cycle allocated its tile. With no victim it waits.
+procedure probe_allocate(var e: entry_t; passed: passed_t; var allocated: tile_t);
 var found: boolean;
 begin
-  found := false;
-  if !cached(probe_tile) then
+  if !isundefined(last_alloc) & last_alloc = held_tile then
+    probe_held := false;
+    undefine held_tile;
+  elsif isundefined(allocated) then
+    found := false;
     for s: slot_t do
       if !found & prefetch_victim(s, e, passed) then
         found := true;
-        allocate(s, probe_tile, Prefetch);
+        allocate(s, held_tile, Prefetch);
+        allocated := held_tile;
+        probe_held := false;
+        undefine held_tile;
       endif;
     endfor;
   endif;
@@ -255,12 +272,18 @@ end;
 procedure cycle(offered: boolean; probed: boolean; passed: passed_t; arrival: slot_t; arrived: boolean);
 var
   granted:  array [bank_t] of boolean;
+  allocated: tile_t;
+  probe_miss: boolean;
   leaving:  entry_t;
   entry:    entry_t;
   replayed: boolean;
   taken:    boolean;
   done:     boolean;
 begin
+  -- probe compare sees the tags as they stand at the start of the cycle
+  undefine allocated;
+  probe_miss := probed & !cached(probe_tile);
+
   -- filter input
   leaving := stage[STAGES];
   clear_entry(stage[STAGES]);
@@ -367,7 +390,7 @@ begin
       endif;
     endif;
     if taken then
-      compare(entry);
+      compare(entry, allocated);
       if split_needed(entry.pair) then
         entry.part := First;
         second_half := entry;
@@ -379,8 +402,17 @@ begin
       stage[1] := entry;
     endif;
   endif;
-  if probed then
-    probe(entry, passed);
+  if probe_held then
+    probe_allocate(entry, passed, allocated);
+  endif;
+  if probe_miss & !probe_held then
+    probe_held := true;
+    held_tile := probe_tile;
+  endif;
+  if probe_held & !isundefined(allocated) then
+    last_alloc := allocated;
+  else
+    undefine last_alloc;
   endif;
 
   -- fill data for a pending slot reaches the write register
@@ -427,6 +459,9 @@ begin
   endfor;
   undefine fill_write;
   fill_write.full := false;
+  probe_held := false;
+  undefine held_tile;
+  undefine last_alloc;
   undefine offer;
   undefine probe_tile;
 end;
