@@ -326,8 +326,11 @@ The lookahead interpolates dx and dy only, with the upper 8 bits of each
 weight, because it only chooses tiles to prefetch. It samples every eighth
 output line and every 8 pixels, widens each footprint by 8 pixels in x and
 down to the next sampled line in y, skips tiles already in the previous
-sample's rectangle, and runs on into the next stripe's first lines. It stops
-with the frame's last pair (section "Frame start and completion"). Its words
+sample's rectangle, and runs on into the next stripe's first lines. Its
+sampled lines are lines 0, 8, 16 and so on of each stripe, below
+``OUT_HEIGHT``. After the last sampled line of the last stripe it samples
+nothing more, so no sample lies beyond the frame's last line. It stops with
+the frame's last pair (section "Frame start and completion"). Its words
 come from its own 3-word windows.
 
 Firmware writes the adapted mesh into the inactive half through AXI4-Lite. It
@@ -658,26 +661,36 @@ Clock gates (``ldc_clock_gate`` around an ``ICGx*_ASAP7_75t_R`` cell) stop the
 ``frame_cmd_valid`` rises until it has completed (section "Frame start and
 completion").
 
+Each enable is the OR of the terms below and of the synchronized core reset,
+registered on the free ``core_clk``. The gate opens two edges after a term
+is raised, so every term that starts work is held until the unit has seen it.
+
 ========================================  ======================================
-Gated units                               Clock runs while
+Gated units                               Enable terms
 ========================================  ======================================
 walkers, interpolators, address units,    a frame is in flight
 filters, ``ldc_stream``
-``ldc_tag``, ``ldc_bank_arbiter``,        a frame is in flight, or a burst is
-``ldc_fill``, ``ldc_crossbar``, tile      outstanding or not yet written, or
-banks                                     the tags are being invalidated
-``ldc_mesh_store``, mesh banks            a frame is in flight, or a firmware
-                                          mesh access is pending, or walker
-                                          reads are in flight or parity events
-                                          are still to be sent
-``ldc_bist``                              BIST runs
+``ldc_tag``, ``ldc_bank_arbiter``,        a frame is in flight, ``cache_idle``
+``ldc_fill``, ``ldc_crossbar``, tile      low (a pass, probe, fill request or
+banks                                     burst in progress, a fill not yet
+                                          written, or parity and error events
+                                          still to be sent), or BIST busy
+``ldc_mesh_store``, mesh banks            a frame is in flight, ``mesh_req`` or
+                                          ``mesh_ack`` (a firmware access from
+                                          its request until its acknowledge
+                                          falls), walker reads in flight or
+                                          parity events still to be sent, or
+                                          BIST busy
+``ldc_bist``                              BIST busy
 ========================================  ======================================
 
+BIST is busy from the ``bist_start`` pulse of the register domain until
+``bist_running`` falls. The pulse lasts one ``cfg_clk`` cycle, so
+``bist_pending`` holds it until ``ldc_bist`` raises ``bist_running``.
 ``ldc_raster`` takes the frame commands and reports the end of each frame,
-so it runs on the free ``core_clk``. Every gate is also open while the core
-domain is in reset, because a synchronous reset needs edges, and every
-macro's gate while BIST runs. The gates' test enable is ``scan_en``.
-``cfg_clk`` is not gated.
+so it runs on the free ``core_clk``. Every gate is open while the core
+domain is in reset, because a synchronous reset needs edges. The gates'
+test enable is ``scan_en``. ``cfg_clk`` is not gated.
 
 The clock tree is most of the idle power, so the gates sit in one group next
 to the root of the ``core_clk`` tree, where a closed gate stops the largest
@@ -884,10 +897,29 @@ one:
 The rule is that live tiles stay within ``TAG_ENTRIES`` minus 8, which keeps
 8 entries for tiles that the hit path and replay queue hold and for the
 start of the next tile row. At 64 entries that is 56, against at most 50 live
-tiles. A source scale below one (the compressed corners of the fisheye
-frame) needs fewer. When live tiles exceed the store, probes wait for
-entries to die, and the lookahead's lead shrinks until they fit. At 32
-entries the rated width would fall to 64 pixels ((4 + 2) x 4 = 24).
+tiles inside a stripe. A source scale below one (the compressed corners of
+the fisheye frame) needs fewer. When live tiles exceed the store, probes
+wait for entries to die, and the lookahead's lead shrinks until they fit. At
+32 entries the rated width would fall to 64 pixels ((4 + 2) x 4 = 24).
+
+The stripe hand-over breaks the rule for a short time. The last sampled line
+of stripe k lies 8 lines before its end, so its tiles stay live up to line 1
+of stripe k+1, and they cover the last 10 lines of stripe k, 2 or 3 tile
+rows of 10 tiles. While the raster is on lines 0 and 1 of stripe k+1, the
+lookahead has already probed that stripe's lines 0, 8 and 16:
+
+- stripe k: 10 x 2 = 20 to 10 x 3 = 30 tiles,
+- stripe k+1: 40 to 50 tiles, as above,
+- live tiles: 60 to 80, above 56 and, with a slope, above 64.
+
+Probes of stripe k+1 that find no free or dead entry then wait until stripe
+k's tiles die, which is at the latest when the raster leaves line 1 of the
+new stripe. The wait is at most two lines, 128 cycles at 2 pixels per
+cycle, and the lead of 960 cycles less those 128 still exceeds the 428 that
+a tile row needs (section "Lookahead lead"), so the rated rate holds across
+the hand-over. The bench measures a hand-over only in the sheared frame of
+``fisheye`` (two 64-pixel stripes of 64 lines), not at the rated
+128-pixel stripe.
 ``TAG_ENTRIES`` is the smallest count whose ``fisheye`` run holds 1.6 pixels
 per cycle at the rated stripe (section "Die size").
 
