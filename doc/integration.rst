@@ -420,6 +420,14 @@ Firmware notes
 - ``BIST_START`` is ignored unless the block is idle. The memory test
   overwrites the tile cache and both mesh halves, so load the mesh again
   afterwards.
+- Write no ``FRAME_CMD`` while BIST runs (``STATUS[4]``). The block accepts
+  it, but the frame starts as soon as the test ends, and its half is then in
+  use and cannot be loaded again. It runs on the all-zero mesh that the test
+  leaves, and no error is raised. Wait for ``IRQ_STATUS[2]``, load the mesh
+  and then queue the frame.
+- After a configuration reset, ``STATUS[0]`` still shows a frame that the
+  core runs. Wait for it to fall before ``BIST_START`` or a mesh load into
+  that frame's half (``STATUS[8:7]``).
 - After a core reset alone the registers and the mesh are kept, the running
   frame is lost and ``ERROR_STATUS[5]`` is set. A mesh access that gets
   SLVERR during a core reset has had no effect and can be repeated once the

@@ -147,8 +147,8 @@ Offset   Name                  Access  Fields
 0x0000   ``ID``                RO      0x4C44_0100
 0x0004   ``CONTROL``           WO      [0] ``BIST_START``: write 1 to run the memory
                                        test. Ignored unless the block is idle (no
-                                       command queued or running, BIST not running,
-                                       core not in reset).
+                                       command queued, ``STATUS[0]`` low, BIST not
+                                       running, core not in reset).
                                        [1] ``CLEAR_COUNTS``: write 1 to clear the
                                        two error counters
 0x0008   ``STATUS``            RO      [0] frame running, [2:1] commands queued
@@ -221,8 +221,15 @@ A mesh access to a half that a queued or running frame command uses gets
 SLVERR and has no effect. A write so refused also sets ``ERROR_STATUS[3]``.
 A mesh write that gets SLVERR changes nothing, the staging register
 included. A half is in use from the ``FRAME_CMD`` write that names it until
-the last frame that names it has completed (section "Access rules") or has
-been aborted by a core reset.
+the ``cfg_clk`` edge on which the register domain sees the completion of the
+last frame that names it, the edge on which ``FRAME_COUNT`` counts that
+frame and ``IRQ_STATUS[0]`` is set. A frame aborted by a core reset releases
+its half on the first ``cfg_clk`` edge after the core's logic has entered
+reset, not at the end of the reset. A mesh access is checked against the
+halves in use on the edge where the slave starts to serve it, one cycle
+after the later of its address and data handshakes (for a read, its address
+handshake) once no earlier transaction is open. An access checked on the
+release edge itself still finds the half in use.
 
 The mesh halves cannot be reached while the core's logic is in reset
 (section "Resets"). The rest of the register port works as usual then.
@@ -270,8 +277,14 @@ Access rules
   frame has completed and its completion has been seen, or until a core
   reset aborts it. On the register edge where the start of a queued frame
   is seen, ``STATUS`` shows that frame both running ([0]) and still queued
-  ([2:1]). ``STATUS[6:4]`` and ``BIST_RESULT`` show core state and are kept
-  through a ``cfg_rst_n`` reset.
+  ([2:1]).
+- ``STATUS[0]`` includes the core's own frame-running level, which a
+  ``cfg_rst_n`` reset does not clear. After a configuration reset it stays
+  high while the core runs the frame that was running, until that frame
+  completes or a core reset aborts it, and ``STATUS[8:7]`` shows that
+  frame's half in use. ``BIST_START`` is then ignored. ``STATUS[6:4]`` and
+  ``BIST_RESULT`` also show core state and are kept through a ``cfg_rst_n``
+  reset.
 
 Interrupt
 ~~~~~~~~~
@@ -292,8 +305,10 @@ running frame uses                         ``ERROR_STATUS[3]`` is set
                                            wait
 ``FRAME_CMD`` with two waiting             SLVERR, dropped, ``ERROR_STATUS[4]``
 ``BIST_START`` while a frame is queued or  ignored
-running
-``FRAME_CMD`` while BIST runs              queued; the frame starts after BIST ends
+running (``STATUS[0]`` high)
+``FRAME_CMD`` while BIST runs              queued; the frame starts as soon as BIST
+                                           ends and runs on the all-zero mesh that the
+                                           test leaves in its half, with no error
 Mesh access and a core reset               SLVERR and no effect, unless the mesh store
                                            had acknowledged the access before the reset
                                            (section "Mesh window")
@@ -347,6 +362,20 @@ the domain leaves reset.
   done. Error events and parity counts that the core has not yet passed to
   the registers when it enters reset, those of at most its last seven core
   cycles, are lost.
+
+  The core signals the take of a command and the completion of a frame to
+  the registers as pulses of two ``core_clk`` cycles. When the core's logic
+  enters reset on the edge where such a pulse rises, the pulse lasts one
+  cycle, and whether the register domain sees it depends on the
+  ``core_clk`` phase against ``cfg_clk``:
+
+  - a cut take: either the command leaves the queue and the frame is
+    reported aborted (``ERROR_STATUS[5]``), or the command stays queued and
+    the frame runs in full after the reset with no abort reported. In both
+    cases the frame has sent no beat and issued no read before the reset.
+  - a cut completion: either the frame is counted (``FRAME_COUNT``,
+    ``IRQ_STATUS[0]``) and no abort is reported, or it is reported aborted
+    and not counted, although its last beat was accepted.
 
 ``cfg_rst_n`` alone
   Clears every register, the staging register, the interrupt and the queued
