@@ -460,3 +460,141 @@ updated with it and run again.
        11 of the specification). ``fisheye``: 2.0000 pixels per cycle on
        each stripe in the bench run on the RTL of ``2f82a9a``
        (specification, section "Die size")
+
+Review of the repaired plan
+---------------------------
+
+The repaired plan was reviewed again by a reader who had only the
+requirements, the specification and the interface description. Nine cases
+were reported. In eight of them the design already behaved correctly, and
+the documents were silent or open to two readings, so they were answered by
+documentation only: the rule is now written where a reader would look for
+it, and the RTL is unchanged. Case P6 is a real ambiguity of the design
+under a core reset. Its outcomes are now stated, and it stays open because
+a fix needs an RTL change. The pipeline model gained the probe's two stages
+for case P1, and both models were run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Tile T is absent. In one cycle a pair's 2 x 2 window and the
+       lookahead's probe both name T, compare against the same tag state and
+       both miss. If both allocated, T would hold two entries, and a later
+       lookup would OR their slots. No model property was named "one entry
+       per tile".
+     - medium
+     - Documentation and models. The design allocates one entry a cycle,
+       with a demand allocation excluding a prefetch one, a pass compared
+       in the cycle of an allocation does not allocate, and a probe that
+       waits is compared with the previous cycle's allocation and dropped
+       on a match. The rule is now stated (specification, section "Tags and
+       replay"). Both models already checked "one slot per tile", and the
+       property list now names it. The pipeline model now holds a probe
+       between its compare and its allocation, as the design does.
+     - ``make model``: message model PASS, 2,663,207 states, 146 s, and
+       pipeline model PASS, 493,767 states, 238 s. With the probe's check
+       of the previous allocation removed, the pipeline model fails after
+       16 states, and with a waiting probe's check of its tile removed, the
+       message model fails after 390,340 states (counterexamples 12 and 13
+       of the specification). No bench case asserts the rule yet, so this
+       stays open in the bench.
+   * - P2
+     - ``F1`` runs on half 0 with nothing queued. A ``cfg_rst_n`` clears
+       the registers, and firmware writes ``CONTROL`` = 1. The text did not
+       say whether the idle test sees ``F1``, so BIST could be read as
+       running under the frame.
+     - medium
+     - Documentation only. ``STATUS[0]`` includes the core's own
+       frame-running level, which the configuration reset does not clear,
+       and the idle test of ``BIST_START`` uses the same level, so the
+       write is ignored. Both are now stated (interface description,
+       sections "Registers" and "Access rules").
+     - ``resets``: ``STATUS`` shows frame D running and its half in use
+       after a cfg reset. ``BIST_START`` in that state is not tested.
+   * - P3
+     - A ``FRAME_CMD`` accepted while BIST runs starts as soon as the test
+       ends. Its half is in use from then on, so it runs on the all-zero
+       mesh that the test leaves, with no error.
+     - low
+     - Documentation only. Refusing the command would change the register
+       behaviour, and the firmware can avoid the case. The outcome is
+       stated (interface description, section "Where requests meet"), and
+       the integration notes' firmware notes tell firmware to queue no frame
+       while BIST runs.
+     - not tested
+   * - P4
+     - Read literally, the gate conditions stopped units with work: the
+       BIST gate ran only "while BIST runs", which misses its own start,
+       and the mesh gate ran while "an access is pending", which could
+       cut the acknowledge.
+     - low
+     - Documentation only. The RTL's enables are the start pulse, its held
+       copy and ``bist_running`` for BIST, and ``mesh_req`` or ``mesh_ack``
+       for a firmware access. The gate table now lists the enable terms
+       (specification, section "Clock gates").
+     - ``bist``, ``registers``, ``idle``
+   * - P5
+     - A core reset of one cycle could reach the gates and the unit reset
+       copies one edge apart, and ``core_in_reset`` would last one cycle,
+       shorter than the two-cycle rule for core-to-register signals.
+     - low
+     - Documentation only, already answered. The integration notes,
+       section "Resets", require each reset pin to stay low for at least
+       four rising edges of its clock.
+     - ``resets``
+   * - P6
+     - A core reset that enters the core's logic on the edge where the take
+       pulse or ``frame_done`` rises cuts the pulse to one core cycle. A cut
+       take is seen or missed by the register domain by the ``core_clk``
+       phase, so the frame is reported aborted, or it stays queued and runs
+       in full after the reset with no abort. A cut ``frame_done`` is
+       counted, or reported as an abort although the last beat was
+       accepted.
+     - low
+     - Open. No beat is sent twice or lost, but the report depends on the
+       clock phase. The outcomes are now stated (interface description,
+       section "Resets"). Keeping both pulses through a core reset would
+       remove the ambiguity and needs an RTL change.
+     - not tested
+   * - P7
+     - The text released a half when its frame completed, but the registers
+       learn of completion one or two core cycles later, so a mesh write in
+       between got SLVERR against an OKAY in the text. The release point
+       for a frame aborted by a core reset was not given, and it decides
+       ``ERROR_STATUS[3]``.
+     - low
+     - Documentation only. A half is released on the ``cfg_clk`` edge that
+       sees the completion, where ``FRAME_COUNT`` counts the frame, and an
+       aborted frame's half on the first ``cfg_clk`` edge after the core's
+       logic has entered reset. An access is checked on the edge where the
+       slave starts to serve it (interface description, section "Mesh
+       window").
+     - ``registers``, ``resets`` (mesh write into the half of a running
+       frame). The release edge itself is not tested.
+   * - P8
+     - "Runs on into the next stripe's first lines" had no exception for the
+       last stripe, so sampling past the frame's last line was undefined.
+     - low
+     - Documentation only. The lookahead samples lines 0, 8, 16 and so on of
+       each stripe below ``OUT_HEIGHT`` and nothing after the last stripe's
+       last sampled line (specification, section "Mesh and walker").
+     - not tested
+   * - P9
+     - The live-tile count of at most 50 of 56 missed the stripe hand-over.
+       Stripe k's last sample keeps 20 to 30 tiles live into stripe k+1,
+       whose first samples hold 40 to 50, so 60 to 80 tiles are live.
+     - low
+     - Documentation only. The hand-over is now counted (specification,
+       section "Live tiles and TAG_ENTRIES"). Probes wait at most 128 cycles
+       for stripe k's tiles to die, and the 960-cycle lead less that wait
+       still covers the 428 cycles that a tile row needs.
+     - ``fisheye``: the sheared frame (two 64-pixel stripes) at 2.0000
+       pixels per cycle. A multi-stripe frame at the rated 128-pixel stripe
+       is not measured.
