@@ -214,3 +214,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 (router); sign-off routing 0, drc 0
      - 23,929 (final)
+   * - 022_defect_repairs
+     - 27d60d7
+     - repaired RTL after release 1.0: bench on 1.0 and repaired RTL; flow through global route from an empty build folder (no detailed route, no sign-off)
+     - +20.1 (global route, flow estimate)
+     - 0
+     - +15.8 (clock tree stage, SS)
+     - 0
+     - \-
+     - 21,759 (synthesis)
