@@ -820,6 +820,7 @@ module ldc_tb;
     if (rate < 2.0)
       fail($sformatf("hits: %0.4f pixels per cycle over the last frame, below 2.0", rate));
     test_wide();
+    test_probes();
   endtask
 
   // WIDEST STRIPES
@@ -871,6 +872,83 @@ module ldc_tb;
     end
     u_memory.latency = saved_latency;
     expect_quiet_end("wide");
+  endtask
+
+  // WAITING PROBES
+  // The lead frame's first two sampled lines probe far more tiles than the
+  // tag store holds, before any entry may die. The tail frame ends on a
+  // sampled line whose probes reach below the frame, and the frame queued
+  // behind it must still start. A waiting probe that is never dropped stops
+  // the block for good, so each wait below is a bound as well as a time-out.
+  // A frame may take its beats plus a full fill queue's round trip, 148
+  // cycles at this latency, for every tile that its pixels read. The queued
+  // frame also waits for the fills that the tail frame left outstanding.
+  localparam int PROBES_LATENCY = 20;
+  localparam int FULL_QUEUE_CYCLES = 148;
+  localparam int LEAD_TILES = 123;       // tile columns 0 to 40, rows 0 to 2
+  localparam int TAIL_TILES = 41;        // tile columns 0 to 40, row 0
+  localparam int QUEUED_TILES = 8 + 1;   // its own 2 x 4 and the tail frame's queue
+
+  function automatic longint probes_bound(input int frame, input int tiles);
+    return longint'(frame_end(frame + 1) - frame_start[frame]) + FULL_QUEUE_CYCLES * tiles;
+  endfunction
+
+  task automatic test_probes();
+    int          position;
+    int          frames;
+    int          counted;
+    int          saved_latency;
+    longint      start;
+    longint      tail_end;
+    logic [47:0] marker;
+    logic [31:0] value;
+    load_case("probes");
+    if (frame_start.size() != 3)
+      fail("the probes case must hold 3 frames");
+    saved_latency = u_memory.latency;
+    u_memory.latency = PROBES_LATENCY;
+    u_memory.clear_counts();
+    u_stream.clear_counts();
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+
+    // lead frame
+    run_block(position, marker, frames);
+    start = core_edges;
+    wait_beats(frame_end(1), probes_bound(0, LEAD_TILES), "lead frame");
+    if (u_stream.index < frame_end(1)) begin
+      abandon_frame(frames, counted);
+    end else begin
+      $display("lead frame: first beat %0d cycles and last beat %0d cycles after FRAME_CMD",
+               u_stream.frame_first_edge - start, u_stream.last_beat_edge - start);
+      expect_frame_done(counted + frames, "lead frame");
+    end
+
+    // tail frame and the queued frame
+    run_block(position, marker, frames);
+    start = core_edges;
+    wait_beats(frame_end(2), probes_bound(1, TAIL_TILES), "tail frame");
+    tail_end = u_stream.last_beat_edge;
+    if (u_stream.index < frame_end(2)) begin
+      abandon_frame(frames, counted);
+    end else begin
+      $display("tail frame: %0d beats in %0d cycles, last beat %0d cycles after the last FRAME_CMD",
+               u_stream.frame_beats, tail_end - u_stream.frame_first_edge + 1, tail_end - start);
+      wait_beats(frame_end(3), probes_bound(2, QUEUED_TILES), "frame queued behind the tail frame");
+      if (u_stream.index < frame_end(3)) begin
+        abandon_frame(frames, counted);
+      end else begin
+        $display("queued frame: first beat %0d cycles after the tail frame's last beat, %0d beats in %0d cycles",
+                 u_stream.frame_first_edge - tail_end, u_stream.frame_beats,
+                 u_stream.last_beat_edge - u_stream.frame_first_edge + 1);
+        expect_frame_done(counted + frames, "tail and queued frames");
+      end
+    end
+    u_memory.latency = saved_latency;
+    expect_quiet_end("probes");
   endtask
 
   // Every frame reads about one source pixel per output pixel in stripes of

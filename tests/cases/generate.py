@@ -478,9 +478,43 @@ def case_wide():
     return Case("wide", [[Frame(single, mesh)], [Frame(double, mesh)]])
 
 
+def case_probes():
+    # Lines 0 and 8 of a 2,048-pixel stripe, the lead that the raster waits
+    # for, read 40 tile columns each and probe two tile rows each, about 164
+    # tiles against 64 entries.
+    def spread(x, y):
+        return 4.5 + 0.3125 * x, 0.5 + 2.0 * y
+
+    lead_source = ldc.SourceFrame(base=0x01_4000_0000, stride=2752, width=672, height=32,
+                                  seed=0x0000BEAD)
+    lead = ldc.FrameParams(lead_source, 2048, 9, 2048, 4, 3, 131, 0)
+    lead_mesh = build_mesh(131, 3, 4, 3, spread)
+
+    # The last line, 16, is a sampled line, so its probes reach into tile row
+    # 1, which no pixel reads. Lines 0 to 8 read three tile columns, and the
+    # lines after them widen to 41 columns on line 16, so the last lines need
+    # more entries than the tag store holds. A frame of the other half is
+    # queued behind it.
+    def widen(x, y):
+        blend = np.clip((y - 8.0) / 8.0, 0.0, 1.0)
+        return 4.0 + x * (0.125 + 2.375 * blend), 0.5 + y / 16.0
+
+    tail_source = ldc.SourceFrame(base=0x01_5000_0000, stride=2752, width=672, height=16,
+                                  seed=0x0000BEAE)
+    tail = ldc.FrameParams(tail_source, 256, 17, 256, 3, 3, 34, 0)
+    tail_mesh = build_mesh(34, 4, 3, 3, widen)
+    queued_source = ldc.SourceFrame(base=0x01_6000_0000, stride=256, width=64, height=16,
+                                    seed=0x0000BEAF)
+    queued = ldc.FrameParams(queued_source, 64, 16, 64, 4, 4, 7, 1,
+                             strength_r=0x0F0, strength_g=0x100, strength_b=0x110)
+    queued_mesh = build_mesh(7, 2, 4, 4, identity)
+    return Case("probes", [[Frame(lead, lead_mesh)],
+                           [Frame(tail, tail_mesh), Frame(queued, queued_mesh)]])
+
+
 CASES = [case_smoke, case_hits, case_fisheye, case_virus, case_conflicts,
          case_stall, case_resets, case_errors, case_registers, case_hazards,
-         case_handover, case_wide]
+         case_handover, case_wide, case_probes]
 
 
 # FILES
