@@ -480,7 +480,7 @@ def case_wide():
 
 def case_probes():
     # Lines 0 and 8 of a 2,048-pixel stripe, the lead that the raster waits
-    # for, read 40 tile columns each and probe two tile rows each, about 164
+    # for, read 41 tile columns each and probe two tile rows each, about 164
     # tiles against 64 entries.
     def spread(x, y):
         return 4.5 + 0.3125 * x, 0.5 + 2.0 * y
