@@ -312,6 +312,10 @@ Known limits:
 
 - The output is sent in stripes, and the rated 1.6 pixels per cycle holds
   for stripes of up to 128 pixels only.
+- A core reset that reaches the core's logic in the cycle in which it takes
+  a command or completes a frame is reported by the phase of ``cfg_clk``:
+  the frame is reported aborted, or counted, or run again in full
+  (interface, section "Resets").
 
 Hand-off views
 --------------

@@ -69,13 +69,19 @@ Frame                                              1.0       repaired
 stripe at output columns 0 to 127, 128 x 2,160     1.5821    2.0000
 stripe at columns 1,792 to 1,919                   1.3824    2.0000
 stripe at columns 3,712 to 3,839                   1.5359    2.0000
-whole reference frame, 3,840 x 2,160 (local copy)  1.3944    WHOLE_FRAME
+whole reference frame, 3,840 x 2,160 (local copy)  1.3944    2.0000
 translation by (48, 16), stripe 128 (local copy)   1.1482    2.0000
 the same at stripe 64 (local copy)                 1.0265    2.0000
 128 x 96 window of the reference frame             1.8237    2.0000
 sheared frame, pitch 8                             1.8889    2.0000
 ``virus`` run, cycles                              13,178    9,016
 =================================================  ========  ========
+
+The whole reference frame was run once on a local copy of the bench with
+the repaired RTL: 4,147,200 beats in 4,147,200 cycles from the first beat to
+the last, every beat compared with the reference model, in 40 s of
+simulation. It holds 30 stripes, so every stripe hand-over is in it. It does
+not fit the bench's 40 s for all runs, so the bench keeps the three stripes.
 
 On the middle stripe, 304 of 2,283 tiles came on demand on 1.0 and 1,406
 probes were dropped. On the repaired RTL no tile came on demand, 2,383 were
