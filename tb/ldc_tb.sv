@@ -261,7 +261,8 @@ module ldc_tb;
   task automatic finish_run();
     if (!finishing) begin
       finishing = 1'b1;
-      $display("run %s ends after %0d core cycles", test_name, core_edges);
+      $display("run %s ends after %0d core cycles, RREADY low for at most %0d in a row",
+               test_name, core_edges, longest_rready_low);
       if (total_errors() == 0)
         $display("BENCH PASS");
       else
@@ -357,6 +358,27 @@ module ldc_tb;
         (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
       fail($sformatf("AXI4-Lite port active in reset: awready %b wready %b bvalid %b arready %b rvalid %b",
                      s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+  end
+
+  // RREADY LOW
+  // Longest run of core edges with RREADY low while the core logic is out
+  // of reset, over the whole run.
+  int rready_low;
+  int longest_rready_low;
+
+  initial begin
+    rready_low = 0;
+    longest_rready_low = 0;
+  end
+
+  always @(posedge sample_clk) begin
+    if (core_released && !core_resetting && core_rst_n && core_high_edges >= 4 && !m_axi_rready) begin
+      rready_low++;
+      if (rready_low > longest_rready_low)
+        longest_rready_low = rready_low;
+    end else begin
+      rready_low = 0;
+    end
   end
 
   // RESET ASSERTION
@@ -994,10 +1016,33 @@ module ldc_tb;
   endtask
 
   // HAZARDS
-  // A fill write waits at most 18 cycles for its bank, and read data wait no
-  // longer than the write.
-  localparam int FILL_WAIT_LIMIT = 18;
-  localparam int DELAY_CYCLES = 1000;
+  // RREADY falls at the earliest two cycles after a fill write starts to wait
+  // and rises in the cycle after its grant, so with the 18-cycle bound of the
+  // write it is low for at most 17.
+  localparam int FILL_WAIT_LIMIT = 17;
+  localparam int DELAY_CYCLES = 2000;
+
+  // Watches the tail block for a completion or a start of the queued frame
+  // while the delayed burst is outstanding.
+  bit     tail_watch;
+  longint tail_irq_edge;
+  longint tail_next_burst_edge;
+
+  initial begin
+    tail_watch = 1'b0;
+    tail_irq_edge = -1;
+    tail_next_burst_edge = -1;
+  end
+
+  always @(posedge sample_clk) begin
+    if (tail_watch) begin
+      if (irq && tail_irq_edge < 0)
+        tail_irq_edge = core_edges;
+      if (m_axi_arvalid && m_axi_arready && tail_next_burst_edge < 0 && m_axi_araddr >= u_memory.frame_base[4] &&
+          m_axi_araddr < u_memory.frame_base[4] + u_memory.frame_stride[4] * 40'(u_memory.frame_height[4]))
+        tail_next_burst_edge = core_edges + 1;
+    end
+  end
 
   task automatic test_hazards();
     int          position;
@@ -1009,6 +1054,11 @@ module ldc_tb;
     int          delay_x;
     int          delay_y;
     int          delay_row;
+    int          count_before;
+    int          polls;
+    longint      last_beat;
+    logic [47:0] marker;
+    logic [31:0] value;
     power_up();
     load_case("hazards");
     if (frame_start.size() != 6 || u_memory.frames != 5)
@@ -1035,35 +1085,71 @@ module ldc_tb;
     run_next_block(position, frames, frames_done, "unused prefetches");
 
     // READ OUTSTANDING AT THE END OF A FRAME
-    // Tile (6, 7) of the first tail frame lies right of the output, so no
-    // pixel needs it. Only the lookahead fetches it, near the end of the
-    // frame, and its last row returns long after the frame has ended. Which
-    // of the unused edge tiles the lookahead fetches depends on its queue, so
-    // the run fails if the chosen tile is never read.
-    // The bursts behind it wait as well, as they would with one ID.
+    // No pixel of the first tail frame reads tile row 8, so only the
+    // lookahead fetches it, as the last fills of the frame. The last burst of
+    // tile (6, 8) is held back until well after the frame's last beat. A
+    // frame completes only once every fill that it started has been written,
+    // so FRAME_COUNT, IRQ_STATUS[0] and the start of the queued frame must
+    // all wait for that burst. The run fails if the chosen tile is never read.
     if (!$value$plusargs("delay_tile_x=%d", delay_x))
       delay_x = 6;
     if (!$value$plusargs("delay_tile_y=%d", delay_y))
-      delay_y = 7;
+      delay_y = 8;
     if (!$value$plusargs("delay_row=%d", delay_row))
       delay_row = 7;
     u_memory.delay_address = u_memory.frame_base[3] + 40'(8 * delay_y + delay_row) * u_memory.frame_stride[3] +
                              40'(64 * delay_x);
     u_memory.delay_cycles = DELAY_CYCLES;
     u_memory.delay_armed = 1'b1;
-    tail_open = 1'b0;
-    fork
-      begin
-        wait (u_stream.index >= frame_end(5));
-        tail_open = u_memory.delayed_open;
-      end
-    join_none
-    run_next_block(position, frames, frames_done, "frame queued behind a delayed burst");
+    reg_read(FRAME_COUNT, value);
+    count_before = value[15:0];
+    run_block(position, marker, frames);
+    if (frames != 6)
+      fail($sformatf("the tail block must queue two frames, %0d commanded", frames - frames_done));
+    tail_watch = 1'b1;
+    wait_beats(frame_end(5), beat_timeout(frame_end(5) - u_stream.index), "first tail frame");
+    last_beat = u_stream.last_beat_edge;
+    tail_open = u_memory.delayed_open;
     if (u_memory.delay_armed)
       fail($sformatf("no burst read row %0d of tile (%0d, %0d), so the first tail frame ended with no read held back",
                      delay_row, delay_x, delay_y));
     else if (!tail_open)
       fail("the delayed burst returned before the first tail frame ended");
+
+    // not complete while the fill is outstanding
+    polls = 0;
+    while (u_memory.delayed_open) begin
+      reg_read(FRAME_COUNT, value);
+      if (value[15:0] != 16'(count_before) && u_memory.delayed_open)
+        fail($sformatf("FRAME_COUNT %0d with a fill of the first tail frame outstanding, %0d before",
+                       value[15:0], count_before));
+      reg_read(IRQ_STATUS, value);
+      if (value[0] && u_memory.delayed_open)
+        fail("IRQ_STATUS[0] set with a fill of the first tail frame outstanding");
+      polls++;
+    end
+    if (tail_open && polls == 0)
+      fail("no register poll fell between the last beat and the return of the delayed burst");
+    wait_irq_status(IRQ_FRAME, 200, "first tail frame done after the delayed burst");
+    reg_expect(FRAME_COUNT, 32'(count_before + 1), "FRAME_COUNT after the first tail frame", 32'hFFFF);
+    reg_write(IRQ_STATUS, IRQ_FRAME);
+    wait_beats(frame_end(6), beat_timeout(frame_end(6) - u_stream.index), "frame queued behind a delayed burst");
+    tail_watch = 1'b0;
+    $display("first tail frame: last beat at edge %0d, delayed burst back at edge %0d, %0d polls between",
+             last_beat, u_memory.delayed_return_edge, polls);
+    $display("first tail frame: frame-done interrupt at edge %0d, queued frame's first burst at edge %0d and first beat at edge %0d",
+             tail_irq_edge, tail_next_burst_edge, u_stream.frame_first_edge);
+    if (tail_irq_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("frame-done interrupt at edge %0d, not after the delayed burst returned at edge %0d",
+                     tail_irq_edge, u_memory.delayed_return_edge));
+    if (tail_next_burst_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("the queued frame's first burst at edge %0d, not after the delayed burst returned at edge %0d",
+                     tail_next_burst_edge, u_memory.delayed_return_edge));
+    if (u_stream.frame_first_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("the queued frame's first beat at edge %0d, not after the delayed burst returned at edge %0d",
+                     u_stream.frame_first_edge, u_memory.delayed_return_edge));
+    frames_done = frames;
+    expect_frame_done(frames_done, "tail frames");
 
     // every beat is taken, and the idle block issues nothing
     waited = 0;
