@@ -1677,6 +1677,8 @@ module ldc_tb;
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a cfg reset with a write response waiting");
 
     test_mesh_in_core_reset();
+    test_mesh_reset_sweep(1'b1);
+    test_mesh_reset_sweep(1'b0);
   endtask
 
   // MESH ACCESS IN A CORE RESET
@@ -1770,6 +1772,117 @@ module ldc_tb;
     reg_expect(ERROR_STATUS, 32'h0, "ERROR_STATUS after mesh accesses in a core reset");
     reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after mesh accesses in a core reset");
     reg_expect(STATUS, 32'h0, "STATUS after mesh accesses in a core reset", 32'h1FF);
+  endtask
+
+  // CORE RESET DURING A MESH ACCESS
+  // The core reset pin falls 0 to 15 core cycles after the handshake of a
+  // mesh store (lane 3) or a mesh read. An access that the mesh store has
+  // acknowledged completes with OKAY and takes effect, and any other gets
+  // SLVERR and changes nothing. Either way the response must come within 12
+  // cfg cycles of the later of the handshake and the pin's fall, without
+  // waiting for the reset to end. The read-back after the reset must agree
+  // with the response.
+  localparam int SWEEP_OFFSETS = 16;
+  localparam int SWEEP_FIRST_WORD = 100;
+
+  task automatic test_mesh_reset_sweep(input bit write);
+    string        kind;
+    string        okay_offsets;
+    string        error_offsets;
+    int           word;
+    longint       shake_edge;
+    longint       fall_edge;
+    longint       response_edge;
+    logic [1:0]   response;
+    bit           aborted;
+    bit           pin_low_at_response;
+    logic [31:0]  value;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    logic [127:0] stored;
+    kind = write ? "mesh write" : "mesh read";
+    okay_offsets = "";
+    error_offsets = "";
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      word = SWEEP_FIRST_WORD + 16 * write + offset;
+      old_word = {pattern(4 * word), pattern(4 * word + 1), pattern(4 * word + 2), pattern(4 * word + 3)};
+      new_word = {pattern(4 * word + 7), pattern(4 * word + 6), pattern(4 * word + 5), pattern(4 * word + 4)};
+      mesh_write_word(1, word, old_word);
+      stored = with_parity(old_word);
+      if (write)
+        for (int lane = 0; lane < 3; lane++) begin
+          reg_write(mesh_address(1, word, lane), new_word[32 * lane +: 32]);
+          note_mesh_write(mesh_address(1, word, lane), new_word[32 * lane +: 32]);
+        end
+
+      // access and reset
+      shake_edge = -1;
+      fall_edge = -1;
+      fork
+        begin
+          if (write)
+            u_host.write(mesh_address(1, word, 3), new_word[127:96], 4'hF, response, aborted);
+          else
+            u_host.read(mesh_address(1, word, offset % 4), value, response, aborted);
+          response_edge = core_edges;
+          pin_low_at_response = !core_rst_n;
+        end
+        begin
+          bit found;
+          found = 1'b0;
+          for (int i = 0; i < 400 && !found; i++) begin
+            @(posedge sample_clk);
+            found = !cfg_clk && (write ? (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
+                                       : s_axil_arvalid && s_axil_arready);
+          end
+          if (!found) begin
+            fail($sformatf("%s at offset %0d: no handshake", kind, offset));
+          end else begin
+            shake_edge = core_edges + 1;
+            @(negedge core_clk);
+            core_cycles(offset);
+            core_rst_n = 1'b0;
+            fall_edge = core_edges;
+          end
+        end
+      join
+      if (fall_edge < 0)
+        fall_edge = core_edges;
+      while (core_edges - fall_edge < 40)
+        @(negedge core_clk);
+      before_cfg_edge();
+      core_rst_n = 1'b1;
+      core_cycles(8);
+
+      // outcome
+      if (aborted) begin
+        fail($sformatf("%s at offset %0d: no response", kind, offset));
+        continue;
+      end
+      if (response_edge - (shake_edge > fall_edge ? shake_edge : fall_edge) > 2 * ACCESS_CFG_CYCLES)
+        fail($sformatf("%s at offset %0d: answered %0d core cycles after the handshake and %0d after the pin fell",
+                       kind, offset, response_edge - shake_edge, response_edge - fall_edge));
+      if (response_edge > fall_edge && !pin_low_at_response)
+        fail($sformatf("%s at offset %0d: the response waited for the end of the core reset", kind, offset));
+      if (response == OKAY) begin
+        okay_offsets = {okay_offsets, $sformatf(" %0d", offset)};
+        if (write)
+          note_mesh_write(mesh_address(1, word, 3), new_word[127:96]);
+        else if (value !== stored[32 * (offset % 4) +: 32])
+          fail($sformatf("%s at offset %0d: OKAY with 0x%08h, the word holds 0x%08h", kind, offset, value,
+                         stored[32 * (offset % 4) +: 32]));
+      end else if (response == SLVERR) begin
+        error_offsets = {error_offsets, $sformatf(" %0d", offset)};
+      end else begin
+        fail($sformatf("%s at offset %0d: response %0d", kind, offset, response));
+      end
+      mesh_expect_word(1, word, $sformatf("%s at offset %0d, response %0d", kind, offset, response));
+    end
+    $display("%s with a core reset 0 to %0d cycles after its handshake: OKAY at offsets%s, SLVERR at offsets%s",
+             kind, SWEEP_OFFSETS - 1, okay_offsets == "" ? " none" : okay_offsets,
+             error_offsets == "" ? " none" : error_offsets);
+    reg_expect(ERROR_STATUS, 32'h0, {"ERROR_STATUS after core resets during a ", kind});
+    reg_expect(IRQ_STATUS, 32'h0, {"IRQ_STATUS after core resets during a ", kind});
   endtask
 
   // Follows the ports of a domain over the edges after its reset pin fell.
