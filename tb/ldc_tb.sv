@@ -766,6 +766,15 @@ module ldc_tb;
     expect_frame_done(counted + frames_done, what);
   endtask
 
+  // +frames=N ends a run after the block that completes its Nth frame, and
+  // the end checks then expect the beats of those frames only.
+  int frame_limit;
+  int last_frame_done;
+
+  function automatic int beats_run();
+    return (frame_limit > 0) ? frame_end(last_frame_done) : expect_count;
+  endfunction
+
   // Runs every block of the loaded case and waits for its frames.
   task automatic run_case(input string what, input int counted = 0);
     int position;
@@ -774,8 +783,9 @@ module ldc_tb;
     position = 0;
     frames = 0;
     frames_done = 0;
-    while (position < write_count)
+    while (position < write_count && !(frame_limit > 0 && frames_done >= frame_limit))
       run_next_block(position, frames, frames_done, what, counted);
+    last_frame_done = frames_done;
   endtask
 
   // Nothing may be left over at the end of a run.
@@ -806,7 +816,7 @@ module ldc_tb;
     u_memory.clear_counts();
     u_stream.clear_counts();
     run_case(name);
-    expect_quiet_end(name);
+    expect_quiet_end(name, beats_run());
   endtask
 
   function automatic real frame_pixels_per_cycle();
@@ -923,7 +933,7 @@ module ldc_tb;
     frames = 0;
     frames_done = 0;
     lowest = 2.0;
-    for (int frame = 0; frame < FISHEYE_FRAMES; frame++) begin
+    for (int frame = 0; frame < FISHEYE_FRAMES && !(frame_limit > 0 && frame >= frame_limit); frame++) begin
       run_next_block(position, frames, frames_done, figures[frame]);
       rate = frame_pixels_per_cycle();
       $display("FIGURE %s %0.4f", figures[frame], rate);
@@ -935,7 +945,8 @@ module ldc_tb;
       if (frame == 3)
         $display("FIGURE sustained_pixels_per_cycle %0.4f", lowest);
     end
-    expect_quiet_end("fisheye");
+    last_frame_done = frames_done;
+    expect_quiet_end("fisheye", beats_run());
   endtask
 
   // FRAME HAND-OVER
@@ -2183,7 +2194,15 @@ module ldc_tb;
       test_name = "smoke";
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = "tests/cases";
+    if (!$value$plusargs("frames=%d", frame_limit))
+      frame_limit = 0;
+    last_frame_done = 0;
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
+    if (frame_limit > 0) begin
+      $display("run %s ends after its first %0d frames", test_name, frame_limit);
+      if (!(test_name inside {"fisheye", "conflicts", "virus", "stall"}))
+        fail({"+frames is taken by the fisheye, conflicts, virus and stall runs only, not by ", test_name});
+    end
     case (test_name)
       "smoke":     test_smoke();
       "conflicts": test_frames(test_name);
