@@ -485,12 +485,79 @@ module ldc_tb;
     core_cycles(8);
   endtask
 
+  // FRAME START
+  // A frame starts at its FRAME_CMD write, or when the frame before it
+  // completes if it was queued. The completion is seen only as the rise of
+  // irq, so a frame queued behind one whose interrupt was already pending is
+  // timed from the last beat before it, and a frame after a core reset from
+  // the end of that reset. Tests that drop a command without a first beat
+  // take its entry off.
+  longint command_edges [$];
+  longint frame_irq_edge;
+  longint core_release_edge;
+  longint previous_last_beat;
+  int     first_beats;
+  bit     last_irq;
+
+  initial begin
+    frame_irq_edge = -1;
+    core_release_edge = -1;
+    previous_last_beat = -1;
+    first_beats = 0;
+    last_irq = 1'b0;
+  end
+
+  always @(posedge sample_clk) begin
+    longint start;
+    string  basis;
+    if (core_released && irq && !last_irq)
+      frame_irq_edge = core_edges;
+    last_irq = irq;
+    if (core_rst_n && core_high_edges == 3)
+      core_release_edge = core_edges;
+    if (core_released && core_rst_n && m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
+      if (command_edges.size() == 0) begin
+        $display("frame start: first beat of frame %0d with no FRAME_CMD write pending", first_beats);
+      end else begin
+        start = command_edges.pop_front();
+        basis = "its FRAME_CMD write";
+        if (previous_last_beat > start) begin
+          start = previous_last_beat;
+          basis = "the last beat of the frame before";
+        end
+        if (frame_irq_edge > start) begin
+          start = frame_irq_edge;
+          basis = "the frame-done interrupt of the frame before";
+        end
+        if (core_release_edge > start) begin
+          start = core_release_edge;
+          basis = "the end of a core reset";
+        end
+        $display("frame start: frame %0d, first beat %0d cycles after %s", first_beats, core_edges + 1 - start, basis);
+      end
+      first_beats++;
+    end
+    if (core_released && core_rst_n && m_axis_tvalid && m_axis_tready)
+      previous_last_beat = core_edges + 1;
+  end
+
+  function automatic void drop_command(input bit newest);
+    if (command_edges.size() == 0)
+      return;
+    if (newest)
+      void'(command_edges.pop_back());
+    else
+      void'(command_edges.pop_front());
+  endfunction
+
   // REGISTER ACCESS
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
                            input logic [1:0] want = OKAY, input logic [3:0] strobes = 4'hF);
     logic [1:0] response;
     bit         aborted;
     u_host.write(address, data, strobes, response, aborted);
+    if (address == FRAME_CMD && strobes[0] && !aborted && response == OKAY)
+      command_edges.push_back(core_edges);
     if (aborted)
       fail($sformatf("write 0x%08h to 0x%04h did not complete", data, address));
     else if (response != want)
@@ -833,6 +900,8 @@ module ldc_tb;
     logic [31:0] value;
     reg_read(STATUS, value);
     $display("frame %0d abandoned with STATUS 0x%08h", frames - 1, value);
+    if (u_stream.index <= frame_start[frames - 1])
+      drop_command(1'b0);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_reset_release();
@@ -1468,6 +1537,7 @@ module ldc_tb;
     int          first_end;
     int          second_start;
     int          second_half;
+    int          frames_started;
     logic [47:0] marker;
     logic [31:0] value;
     logic [31:0] size_value;
@@ -1514,12 +1584,15 @@ module ldc_tb;
 
     // CORE RESET ON A READ DATA HANDSHAKE
     // Frame B is cut while its first bursts return.
+    frames_started = first_beats;
     bursts = u_memory.bursts;
     for (int i = 0; i < 2000 && u_memory.bursts < bursts + 2; i++)
       @(negedge core_clk);
     if (u_memory.bursts < bursts + 2)
       fail("frame B issued no reads after the core reset");
     core_reset_before(1);
+    if (first_beats == frames_started)
+      drop_command(1'b0);
     core_reset_release();
     u_stream.restart(0);
     core_cycles(8);
@@ -1566,6 +1639,7 @@ module ldc_tb;
         cfg_rst_n = 1'b1;
       end
     join
+    drop_command(1'b1);
     @(posedge cfg_clk);
     @(posedge cfg_clk);
     reg_write(IRQ_ENABLE, IRQ_FRAME);
