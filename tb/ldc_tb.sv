@@ -52,6 +52,7 @@ module ldc_tb;
   localparam int WRITES_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 524288;
   localparam int ERROR_LIMIT  = 40;
+  localparam int RREADY_LOW_LIMIT = 17;
 
   // CLOCKS
   // cfg_clk toggles on every core_clk rising edge in the same process, so its
@@ -263,6 +264,10 @@ module ldc_tb;
       finishing = 1'b1;
       $display("run %s ends after %0d core cycles, RREADY low for at most %0d in a row",
                test_name, core_edges, longest_rready_low);
+      if (longest_rready_low > RREADY_LOW_LIMIT) begin
+        errors++;
+        $display("ERROR: RREADY was low for %0d cycles in a row, more than %0d", longest_rready_low, RREADY_LOW_LIMIT);
+      end
       if (total_errors() == 0)
         $display("BENCH PASS");
       else
@@ -361,8 +366,10 @@ module ldc_tb;
   end
 
   // RREADY LOW
-  // Longest run of core edges with RREADY low while the core logic is out
-  // of reset, over the whole run.
+  // RREADY falls at the earliest two cycles after a fill write starts to wait
+  // and rises in the cycle after its grant, so with the 18-cycle bound of the
+  // write it is low for at most 17 cycles in a row once the core is out of
+  // reset. Every run is held to that.
   int rready_low;
   int longest_rready_low;
 
@@ -1096,10 +1103,6 @@ module ldc_tb;
   endtask
 
   // HAZARDS
-  // RREADY falls at the earliest two cycles after a fill write starts to wait
-  // and rises in the cycle after its grant, so with the 18-cycle bound of the
-  // write it is low for at most 17.
-  localparam int FILL_WAIT_LIMIT = 17;
   localparam int DELAY_CYCLES = 2000;
 
   // Watches the tail block for a completion or a start of the queued frame
@@ -1157,9 +1160,9 @@ module ldc_tb;
     u_memory.clear_counts();
     run_next_block(position, frames, frames_done, "magnified");
     $display("FIGURE magnified_longest_rready_wait %0d", u_memory.longest_wait);
-    if (u_memory.longest_wait > FILL_WAIT_LIMIT)
+    if (u_memory.longest_wait > RREADY_LOW_LIMIT)
       fail($sformatf("magnified: RVALID waited %0d cycles for RREADY, more than %0d",
-                     u_memory.longest_wait, FILL_WAIT_LIMIT));
+                     u_memory.longest_wait, RREADY_LOW_LIMIT));
 
     // more tile rows of unused prefetches than tag entries
     run_next_block(position, frames, frames_done, "unused prefetches");
