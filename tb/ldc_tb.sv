@@ -495,11 +495,13 @@ module ldc_tb;
   // FRAME START
   // A frame starts at its FRAME_CMD write, or when the frame before it
   // completes if it was queued. The completion is seen only as the rise of
-  // irq, so a frame queued behind one whose interrupt was already pending is
-  // timed from the last beat before it, and a frame after a core reset from
-  // the end of that reset. Tests that drop a command without a first beat
-  // take its entry off.
+  // irq, and only in runs that raise no error or BIST interrupt on purpose.
+  // Elsewhere, and behind a frame whose interrupt was already pending, a
+  // queued frame is timed from the last beat before it, and a frame after a
+  // core reset from the end of that reset. Tests that drop a command without
+  // a first beat take its entry off.
   longint command_edges [$];
+  bit     irq_for_frames;
   longint frame_irq_edge;
   longint core_release_edge;
   longint previous_last_beat;
@@ -517,7 +519,7 @@ module ldc_tb;
   always @(posedge sample_clk) begin
     longint start;
     string  basis;
-    if (core_released && irq && !last_irq)
+    if (core_released && irq_for_frames && irq && !last_irq)
       frame_irq_edge = core_edges;
     last_irq = irq;
     if (core_rst_n && core_high_edges == 3)
@@ -2274,6 +2276,7 @@ module ldc_tb;
     if (!$value$plusargs("frames=%d", frame_limit))
       frame_limit = 0;
     last_frame_done = 0;
+    irq_for_frames = !(test_name inside {"registers", "resets", "errors", "bist"});
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
     if (frame_limit > 0) begin
       $display("run %s ends after its first %0d frames", test_name, frame_limit);
