@@ -32,6 +32,7 @@ module ldc_axi_memory (
     logic [3:0]  id;
     longint      due;        // first edge at which beat 0 may be taken
     logic [1:0]  error;      // response of the injected error, OKAY if none
+    logic [3:0]  error_beats;
     bit          delayed;
   } burst_t;
 
@@ -48,6 +49,7 @@ module ldc_axi_memory (
   bit          stall;        // random gaps in R and random ARREADY
   logic [31:0] random_state;
   logic [1:0]  error_of_burst [int];   // burst number to injected response
+  logic [3:0]  error_beats_of_burst [int];   // beats that carry it, default 1 and 3
   bit          block_address;           // hold ARREADY low
   bit          trace;
   bit          delay_armed;             // delay the next burst at delay_address
@@ -174,6 +176,7 @@ module ldc_axi_memory (
     burst.id = arid;
     burst.due = edges + 1 + latency;
     burst.error = error_of_burst.exists(bursts) ? error_of_burst[bursts] : OKAY;
+    burst.error_beats = error_beats_of_burst.exists(bursts) ? error_beats_of_burst[bursts] : 4'b1010;
     burst.delayed = delay_armed && araddr == delay_address;
     if (burst.delayed) begin
       burst.due += delay_cycles;
@@ -192,8 +195,9 @@ module ldc_axi_memory (
   endtask
 
   // BEAT OUTPUT
-  // Beats 1 and 3 of a burst marked for an error carry the error response, so
-  // the burst counts once although two of its beats are bad.
+  // Beats 1 and 3 of a burst marked for an error carry the error response
+  // unless a run names other beats, so the burst counts once although two of
+  // its beats are bad.
   task automatic show_beat();
     burst_t      burst;
     logic [39:0] address;
@@ -208,7 +212,7 @@ module ldc_axi_memory (
       rresp = SLVERR;
     end else begin
       rdata = beat_data(f, address);
-      rresp = (burst.error != OKAY && beat_number[0]) ? burst.error : OKAY;
+      rresp = (burst.error != OKAY && burst.error_beats[beat_number]) ? burst.error : OKAY;
     end
     rvalid = 1'b1;
   endtask

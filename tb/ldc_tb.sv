@@ -2033,25 +2033,31 @@ module ldc_tb;
     // AXI ERROR RESPONSES
     // Bursts 3, 5 and 10 get SLVERR and burst 4 DECERR. Bursts 3 and 4 end
     // two row pairs, and 4 and 5 form one, so errors come back to back both
-    // ways. The memory model returns the right pixels with the error, and the
-    // block uses data as returned, so this frame is compared whole.
+    // ways. Burst 20 ends with SLVERR and burst 21 starts with DECERR, so two
+    // bursts meet an error one cycle apart. The memory model returns the
+    // right pixels with the error, and the block uses data as returned, so
+    // this frame is compared whole.
     u_memory.error_of_burst[3] = 2'b10;
     u_memory.error_of_burst[4] = 2'b11;
     u_memory.error_of_burst[5] = 2'b10;
     u_memory.error_of_burst[10] = 2'b10;
+    u_memory.error_of_burst[20] = 2'b10;
+    u_memory.error_beats_of_burst[20] = 4'b1000;
+    u_memory.error_of_burst[21] = 2'b11;
+    u_memory.error_beats_of_burst[21] = 4'b0001;
     position = 0;
     frames = 0;
     run_block(position, marker, frames);
     if (frames != 1)
       fail("the errors case must start with one frame");
     wait_beats(frame_end(1), beat_timeout(frame_end(1)), "frame with error responses");
-    if (u_memory.bursts < 11)
-      fail($sformatf("only %0d bursts, so the error on burst 10 was never sent", u_memory.bursts));
+    if (u_memory.bursts < 22)
+      fail($sformatf("only %0d bursts, so the error on burst 21 was never sent", u_memory.bursts));
     wait_irq_status(IRQ_FRAME, 200, "frame done after error responses");
     reg_expect(IRQ_STATUS, IRQ_FRAME | IRQ_ERROR, "IRQ_STATUS after error responses");
     wait_irq(1'b1, 8, "interrupt after error responses");
     reg_expect(ERROR_STATUS, 32'h04, "ERROR_STATUS after error responses");
-    reg_expect(AXI_ERROR_COUNT, 32'd4, "AXI_ERROR_COUNT after four bad bursts");
+    reg_expect(AXI_ERROR_COUNT, 32'd6, "AXI_ERROR_COUNT after six bad bursts");
     reg_expect(PARITY_COUNT, 32'd0, "PARITY_COUNT after error responses");
     reg_expect(FRAME_COUNT, 32'd1, "FRAME_COUNT after the frame with error responses");
     reg_write(CONTROL, 32'h2);
@@ -2061,6 +2067,7 @@ module ldc_tb;
     reg_expect(ERROR_STATUS, 32'h0, "ERROR_STATUS cleared");
     reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
     u_memory.error_of_burst.delete();
+    u_memory.error_beats_of_burst.delete();
 
     // PARITY
     // One tile bank and the first mesh bank of the case's half store a bit
@@ -2111,11 +2118,40 @@ module ldc_tb;
     ldc_tb_pkg::clear_faults();
     reg_expect(ERROR_STATUS, 32'h01, "ERROR_STATUS with every tile bank faulty");
     expect_parity_count("every tile bank");
+
+    // SATURATION
+    // The same frame runs again from the registers as they stand, with every
+    // tile bank still storing the bit inverted, until the faulty reads pass
+    // 65,535. PARITY_COUNT must then read 0xFFFF.
+    for (int bank = 0; bank < 8; bank++)
+      arm($sformatf("tile_bank%0d", bank), fault_bit);
+    for (int i = 0; i < 40 && parity_reads() <= 32'hFFFF; i++) begin
+      u_stream.restart(0);
+      reg_write(IRQ_STATUS, 32'h7);
+      reg_write(FRAME_CMD, case_half);
+      wait_beats(frame_end(1), beat_timeout(frame_end(1)), "frame run again for a saturated parity count");
+      wait_irq_status(IRQ_FRAME, 200, "frame done for a saturated parity count");
+    end
+    ldc_tb_pkg::clear_faults();
+    $display("parity count saturation: %0d reads of faulty words", parity_reads());
+    if (parity_reads() <= 32'hFFFF)
+      fail($sformatf("only %0d reads of faulty words, too few to saturate PARITY_COUNT", parity_reads()));
+    reg_expect(PARITY_COUNT, 32'h0000_FFFF, "PARITY_COUNT after more than 65,535 parity errors");
     reg_write(CONTROL, 32'h2);
+    reg_expect(PARITY_COUNT, 32'h0, "PARITY_COUNT after CLEAR_COUNTS from saturation");
     reg_write(ERROR_STATUS, 32'h3F);
     reg_write(IRQ_STATUS, 32'h7);
     expect_quiet_end("errors");
   endtask
+
+  function automatic int parity_reads();
+    int total;
+    total = 0;
+    foreach (ldc_tb_pkg::macro_names[i])
+      if (i < 32)
+        total += ldc_tb_pkg::corrupt_reads[i];
+    return total;
+  endfunction
 
   // Every functional read of a word stored with the inverted bit fails its
   // parity check and counts once, in either store.
