@@ -1141,6 +1141,7 @@ module ldc_tb;
     int          delay_row;
     int          count_before;
     int          polls;
+    bit          early;
     longint      last_beat;
     logic [47:0] marker;
     logic [31:0] value;
@@ -1203,16 +1204,23 @@ module ldc_tb;
 
     // not complete while the fill is outstanding
     polls = 0;
-    while (u_memory.delayed_open) begin
+    early = 1'b0;
+    while (u_memory.delayed_open && !early) begin
       reg_read(FRAME_COUNT, value);
-      if (value[15:0] != 16'(count_before) && u_memory.delayed_open)
+      if (value[15:0] != 16'(count_before) && u_memory.delayed_open) begin
         fail($sformatf("FRAME_COUNT %0d with a fill of the first tail frame outstanding, %0d before",
                        value[15:0], count_before));
+        early = 1'b1;
+      end
       reg_read(IRQ_STATUS, value);
-      if (value[0] && u_memory.delayed_open)
+      if (value[0] && u_memory.delayed_open) begin
         fail("IRQ_STATUS[0] set with a fill of the first tail frame outstanding");
+        early = 1'b1;
+      end
       polls++;
     end
+    while (u_memory.delayed_open)
+      @(negedge core_clk);
     if (tail_open && polls == 0)
       fail("no register poll fell between the last beat and the return of the delayed burst");
     wait_irq_status(IRQ_FRAME, 200, "first tail frame done after the delayed burst");
