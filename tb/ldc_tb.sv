@@ -52,6 +52,7 @@ module ldc_tb;
   localparam int WRITES_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 524288;
   localparam int ERROR_LIMIT  = 40;
+  localparam int RREADY_LOW_LIMIT = 17;
 
   // CLOCKS
   // cfg_clk toggles on every core_clk rising edge in the same process, so its
@@ -261,7 +262,12 @@ module ldc_tb;
   task automatic finish_run();
     if (!finishing) begin
       finishing = 1'b1;
-      $display("run %s ends after %0d core cycles", test_name, core_edges);
+      $display("run %s ends after %0d core cycles, RREADY low for at most %0d in a row",
+               test_name, core_edges, longest_rready_low);
+      if (longest_rready_low > RREADY_LOW_LIMIT) begin
+        errors++;
+        $display("ERROR: RREADY was low for %0d cycles in a row, more than %0d", longest_rready_low, RREADY_LOW_LIMIT);
+      end
       if (total_errors() == 0)
         $display("BENCH PASS");
       else
@@ -357,6 +363,29 @@ module ldc_tb;
         (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
       fail($sformatf("AXI4-Lite port active in reset: awready %b wready %b bvalid %b arready %b rvalid %b",
                      s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+  end
+
+  // RREADY LOW
+  // RREADY falls at the earliest two cycles after a fill write starts to wait
+  // and rises in the cycle after its grant, so with the 18-cycle bound of the
+  // write it is low for at most 17 cycles in a row once the core is out of
+  // reset. Every run is held to that.
+  int rready_low;
+  int longest_rready_low;
+
+  initial begin
+    rready_low = 0;
+    longest_rready_low = 0;
+  end
+
+  always @(posedge sample_clk) begin
+    if (core_released && !core_resetting && core_rst_n && core_high_edges >= 4 && !m_axi_rready) begin
+      rready_low++;
+      if (rready_low > longest_rready_low)
+        longest_rready_low = rready_low;
+    end else begin
+      rready_low = 0;
+    end
   end
 
   // RESET ASSERTION
@@ -463,12 +492,81 @@ module ldc_tb;
     core_cycles(8);
   endtask
 
+  // FRAME START
+  // A frame starts at its FRAME_CMD write, or when the frame before it
+  // completes if it was queued. The completion is seen only as the rise of
+  // irq, and only in runs that raise no error or BIST interrupt on purpose.
+  // Elsewhere, and behind a frame whose interrupt was already pending, a
+  // queued frame is timed from the last beat before it, and a frame after a
+  // core reset from the end of that reset. Tests that drop a command without
+  // a first beat take its entry off.
+  longint command_edges [$];
+  bit     irq_for_frames;
+  longint frame_irq_edge;
+  longint core_release_edge;
+  longint previous_last_beat;
+  int     first_beats;
+  bit     last_irq;
+
+  initial begin
+    frame_irq_edge = -1;
+    core_release_edge = -1;
+    previous_last_beat = -1;
+    first_beats = 0;
+    last_irq = 1'b0;
+  end
+
+  always @(posedge sample_clk) begin
+    longint start;
+    string  basis;
+    if (core_released && irq_for_frames && irq && !last_irq)
+      frame_irq_edge = core_edges;
+    last_irq = irq;
+    if (core_rst_n && core_high_edges == 3)
+      core_release_edge = core_edges;
+    if (core_released && core_rst_n && m_axis_tvalid && m_axis_tready && m_axis_tuser) begin
+      if (command_edges.size() == 0) begin
+        $display("frame start: first beat of frame %0d with no FRAME_CMD write pending", first_beats);
+      end else begin
+        start = command_edges.pop_front();
+        basis = "its FRAME_CMD write";
+        if (previous_last_beat > start) begin
+          start = previous_last_beat;
+          basis = "the last beat of the frame before";
+        end
+        if (frame_irq_edge > start) begin
+          start = frame_irq_edge;
+          basis = "the frame-done interrupt of the frame before";
+        end
+        if (core_release_edge > start) begin
+          start = core_release_edge;
+          basis = "the end of a core reset";
+        end
+        $display("frame start: frame %0d, first beat %0d cycles after %s", first_beats, core_edges + 1 - start, basis);
+      end
+      first_beats++;
+    end
+    if (core_released && core_rst_n && m_axis_tvalid && m_axis_tready)
+      previous_last_beat = core_edges + 1;
+  end
+
+  function automatic void drop_command(input bit newest);
+    if (command_edges.size() == 0)
+      return;
+    if (newest)
+      void'(command_edges.pop_back());
+    else
+      void'(command_edges.pop_front());
+  endfunction
+
   // REGISTER ACCESS
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
                            input logic [1:0] want = OKAY, input logic [3:0] strobes = 4'hF);
     logic [1:0] response;
     bit         aborted;
     u_host.write(address, data, strobes, response, aborted);
+    if (address == FRAME_CMD && strobes[0] && !aborted && response == OKAY)
+      command_edges.push_back(core_edges);
     if (aborted)
       fail($sformatf("write 0x%08h to 0x%04h did not complete", data, address));
     else if (response != want)
@@ -744,6 +842,15 @@ module ldc_tb;
     expect_frame_done(counted + frames_done, what);
   endtask
 
+  // +frames=N ends a run after the block that completes its Nth frame, and
+  // the end checks then expect the beats of those frames only.
+  int frame_limit;
+  int last_frame_done;
+
+  function automatic int beats_run();
+    return (frame_limit > 0) ? frame_end(last_frame_done) : expect_count;
+  endfunction
+
   // Runs every block of the loaded case and waits for its frames.
   task automatic run_case(input string what, input int counted = 0);
     int position;
@@ -752,8 +859,9 @@ module ldc_tb;
     position = 0;
     frames = 0;
     frames_done = 0;
-    while (position < write_count)
+    while (position < write_count && !(frame_limit > 0 && frames_done >= frame_limit))
       run_next_block(position, frames, frames_done, what, counted);
+    last_frame_done = frames_done;
   endtask
 
   // Nothing may be left over at the end of a run.
@@ -784,7 +892,7 @@ module ldc_tb;
     u_memory.clear_counts();
     u_stream.clear_counts();
     run_case(name);
-    expect_quiet_end(name);
+    expect_quiet_end(name, beats_run());
   endtask
 
   function automatic real frame_pixels_per_cycle();
@@ -801,6 +909,8 @@ module ldc_tb;
     logic [31:0] value;
     reg_read(STATUS, value);
     $display("frame %0d abandoned with STATUS 0x%08h", frames - 1, value);
+    if (u_stream.index <= frame_start[frames - 1])
+      drop_command(1'b0);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_reset_release();
@@ -979,7 +1089,7 @@ module ldc_tb;
     frames = 0;
     frames_done = 0;
     lowest = 2.0;
-    for (int frame = 0; frame < FISHEYE_FRAMES; frame++) begin
+    for (int frame = 0; frame < FISHEYE_FRAMES && !(frame_limit > 0 && frame >= frame_limit); frame++) begin
       run_next_block(position, frames, frames_done, figures[frame]);
       rate = frame_pixels_per_cycle();
       $display("FIGURE %s %0.4f", figures[frame], rate);
@@ -991,7 +1101,8 @@ module ldc_tb;
       if (frame == 3)
         $display("FIGURE sustained_pixels_per_cycle %0.4f", lowest);
     end
-    expect_quiet_end("fisheye");
+    last_frame_done = frames_done;
+    expect_quiet_end("fisheye", beats_run());
   endtask
 
   // FRAME HAND-OVER
@@ -1072,10 +1183,29 @@ module ldc_tb;
   endtask
 
   // HAZARDS
-  // A fill write waits at most 18 cycles for its bank, and read data wait no
-  // longer than the write.
-  localparam int FILL_WAIT_LIMIT = 18;
-  localparam int DELAY_CYCLES = 1000;
+  localparam int DELAY_CYCLES = 2000;
+
+  // Watches the tail block for a completion or a start of the queued frame
+  // while the delayed burst is outstanding.
+  bit     tail_watch;
+  longint tail_irq_edge;
+  longint tail_next_burst_edge;
+
+  initial begin
+    tail_watch = 1'b0;
+    tail_irq_edge = -1;
+    tail_next_burst_edge = -1;
+  end
+
+  always @(posedge sample_clk) begin
+    if (tail_watch) begin
+      if (irq && tail_irq_edge < 0)
+        tail_irq_edge = core_edges;
+      if (m_axi_arvalid && m_axi_arready && tail_next_burst_edge < 0 && m_axi_araddr >= u_memory.frame_base[4] &&
+          m_axi_araddr < u_memory.frame_base[4] + u_memory.frame_stride[4] * 40'(u_memory.frame_height[4]))
+        tail_next_burst_edge = core_edges + 1;
+    end
+  end
 
   task automatic test_hazards();
     int          position;
@@ -1087,6 +1217,12 @@ module ldc_tb;
     int          delay_x;
     int          delay_y;
     int          delay_row;
+    int          count_before;
+    int          polls;
+    bit          early;
+    longint      last_beat;
+    logic [47:0] marker;
+    logic [31:0] value;
     power_up();
     load_case("hazards");
     if (frame_start.size() != 6 || u_memory.frames != 5)
@@ -1105,43 +1241,86 @@ module ldc_tb;
     u_memory.clear_counts();
     run_next_block(position, frames, frames_done, "magnified");
     $display("FIGURE magnified_longest_rready_wait %0d", u_memory.longest_wait);
-    if (u_memory.longest_wait > FILL_WAIT_LIMIT)
+    if (u_memory.longest_wait > RREADY_LOW_LIMIT)
       fail($sformatf("magnified: RVALID waited %0d cycles for RREADY, more than %0d",
-                     u_memory.longest_wait, FILL_WAIT_LIMIT));
+                     u_memory.longest_wait, RREADY_LOW_LIMIT));
 
     // more tile rows of unused prefetches than tag entries
     run_next_block(position, frames, frames_done, "unused prefetches");
 
     // READ OUTSTANDING AT THE END OF A FRAME
-    // Tile (6, 7) of the first tail frame lies right of the output, so no
-    // pixel needs it. Only the lookahead fetches it, near the end of the
-    // frame, and its last row returns long after the frame has ended. Which
-    // of the unused edge tiles the lookahead fetches depends on its queue, so
-    // the run fails if the chosen tile is never read.
-    // The bursts behind it wait as well, as they would with one ID.
+    // No pixel of the first tail frame reads tile row 8, so only the
+    // lookahead fetches it, as the last fills of the frame. The last burst of
+    // tile (6, 8) is held back until well after the frame's last beat. A
+    // frame completes only once every fill that it started has been written,
+    // so FRAME_COUNT, IRQ_STATUS[0] and the start of the queued frame must
+    // all wait for that burst. The run fails if the chosen tile is never read.
     if (!$value$plusargs("delay_tile_x=%d", delay_x))
       delay_x = 6;
     if (!$value$plusargs("delay_tile_y=%d", delay_y))
-      delay_y = 7;
+      delay_y = 8;
     if (!$value$plusargs("delay_row=%d", delay_row))
       delay_row = 7;
     u_memory.delay_address = u_memory.frame_base[3] + 40'(8 * delay_y + delay_row) * u_memory.frame_stride[3] +
                              40'(64 * delay_x);
     u_memory.delay_cycles = DELAY_CYCLES;
     u_memory.delay_armed = 1'b1;
-    tail_open = 1'b0;
-    fork
-      begin
-        wait (u_stream.index >= frame_end(5));
-        tail_open = u_memory.delayed_open;
-      end
-    join_none
-    run_next_block(position, frames, frames_done, "frame queued behind a delayed burst");
+    reg_read(FRAME_COUNT, value);
+    count_before = value[15:0];
+    run_block(position, marker, frames);
+    if (frames != 6)
+      fail($sformatf("the tail block must queue two frames, %0d commanded", frames - frames_done));
+    tail_watch = 1'b1;
+    wait_beats(frame_end(5), beat_timeout(frame_end(5) - u_stream.index), "first tail frame");
+    last_beat = u_stream.last_beat_edge;
+    tail_open = u_memory.delayed_open;
     if (u_memory.delay_armed)
       fail($sformatf("no burst read row %0d of tile (%0d, %0d), so the first tail frame ended with no read held back",
                      delay_row, delay_x, delay_y));
     else if (!tail_open)
       fail("the delayed burst returned before the first tail frame ended");
+
+    // not complete while the fill is outstanding
+    polls = 0;
+    early = 1'b0;
+    while (u_memory.delayed_open && !early) begin
+      reg_read(FRAME_COUNT, value);
+      if (value[15:0] != 16'(count_before) && u_memory.delayed_open) begin
+        fail($sformatf("FRAME_COUNT %0d with a fill of the first tail frame outstanding, %0d before",
+                       value[15:0], count_before));
+        early = 1'b1;
+      end
+      reg_read(IRQ_STATUS, value);
+      if (value[0] && u_memory.delayed_open) begin
+        fail("IRQ_STATUS[0] set with a fill of the first tail frame outstanding");
+        early = 1'b1;
+      end
+      polls++;
+    end
+    while (u_memory.delayed_open)
+      @(negedge core_clk);
+    if (tail_open && polls == 0)
+      fail("no register poll fell between the last beat and the return of the delayed burst");
+    wait_irq_status(IRQ_FRAME, 200, "first tail frame done after the delayed burst");
+    reg_expect(FRAME_COUNT, 32'(count_before + 1), "FRAME_COUNT after the first tail frame", 32'hFFFF);
+    reg_write(IRQ_STATUS, IRQ_FRAME);
+    wait_beats(frame_end(6), beat_timeout(frame_end(6) - u_stream.index), "frame queued behind a delayed burst");
+    tail_watch = 1'b0;
+    $display("first tail frame: last beat at edge %0d, delayed burst back at edge %0d, %0d polls between",
+             last_beat, u_memory.delayed_return_edge, polls);
+    $display("first tail frame: frame-done interrupt at edge %0d, queued frame's first burst at edge %0d and first beat at edge %0d",
+             tail_irq_edge, tail_next_burst_edge, u_stream.frame_first_edge);
+    if (tail_irq_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("frame-done interrupt at edge %0d, not after the delayed burst returned at edge %0d",
+                     tail_irq_edge, u_memory.delayed_return_edge));
+    if (tail_next_burst_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("the queued frame's first burst at edge %0d, not after the delayed burst returned at edge %0d",
+                     tail_next_burst_edge, u_memory.delayed_return_edge));
+    if (u_stream.frame_first_edge <= u_memory.delayed_return_edge)
+      fail($sformatf("the queued frame's first beat at edge %0d, not after the delayed burst returned at edge %0d",
+                     u_stream.frame_first_edge, u_memory.delayed_return_edge));
+    frames_done = frames;
+    expect_frame_done(frames_done, "tail frames");
 
     // every beat is taken, and the idle block issues nothing
     waited = 0;
@@ -1449,6 +1628,7 @@ module ldc_tb;
     int          first_end;
     int          second_start;
     int          second_half;
+    int          frames_started;
     logic [47:0] marker;
     logic [31:0] value;
     logic [31:0] size_value;
@@ -1495,12 +1675,15 @@ module ldc_tb;
 
     // CORE RESET ON A READ DATA HANDSHAKE
     // Frame B is cut while its first bursts return.
+    frames_started = first_beats;
     bursts = u_memory.bursts;
     for (int i = 0; i < 2000 && u_memory.bursts < bursts + 2; i++)
       @(negedge core_clk);
     if (u_memory.bursts < bursts + 2)
       fail("frame B issued no reads after the core reset");
     core_reset_before(1);
+    if (first_beats == frames_started)
+      drop_command(1'b0);
     core_reset_release();
     u_stream.restart(0);
     core_cycles(8);
@@ -1547,6 +1730,7 @@ module ldc_tb;
         cfg_rst_n = 1'b1;
       end
     join
+    drop_command(1'b1);
     @(posedge cfg_clk);
     @(posedge cfg_clk);
     reg_write(IRQ_ENABLE, IRQ_FRAME);
@@ -1669,6 +1853,8 @@ module ldc_tb;
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a cfg reset with a write response waiting");
 
     test_mesh_in_core_reset();
+    test_mesh_reset_sweep(1'b1);
+    test_mesh_reset_sweep(1'b0);
   endtask
 
   // MESH ACCESS IN A CORE RESET
@@ -1764,6 +1950,117 @@ module ldc_tb;
     reg_expect(STATUS, 32'h0, "STATUS after mesh accesses in a core reset", 32'h1FF);
   endtask
 
+  // CORE RESET DURING A MESH ACCESS
+  // The core reset pin falls 0 to 15 core cycles after the handshake of a
+  // mesh store (lane 3) or a mesh read. An access that the mesh store has
+  // acknowledged completes with OKAY and takes effect, and any other gets
+  // SLVERR and changes nothing. Either way the response must come within 12
+  // cfg cycles of the later of the handshake and the pin's fall, without
+  // waiting for the reset to end. The read-back after the reset must agree
+  // with the response.
+  localparam int SWEEP_OFFSETS = 16;
+  localparam int SWEEP_FIRST_WORD = 100;
+
+  task automatic test_mesh_reset_sweep(input bit write);
+    string        kind;
+    string        okay_offsets;
+    string        error_offsets;
+    int           word;
+    longint       shake_edge;
+    longint       fall_edge;
+    longint       response_edge;
+    logic [1:0]   response;
+    bit           aborted;
+    bit           pin_low_at_response;
+    logic [31:0]  value;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    logic [127:0] stored;
+    kind = write ? "mesh write" : "mesh read";
+    okay_offsets = "";
+    error_offsets = "";
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      word = SWEEP_FIRST_WORD + 16 * write + offset;
+      old_word = {pattern(4 * word), pattern(4 * word + 1), pattern(4 * word + 2), pattern(4 * word + 3)};
+      new_word = {pattern(4 * word + 7), pattern(4 * word + 6), pattern(4 * word + 5), pattern(4 * word + 4)};
+      mesh_write_word(1, word, old_word);
+      stored = with_parity(old_word);
+      if (write)
+        for (int lane = 0; lane < 3; lane++) begin
+          reg_write(mesh_address(1, word, lane), new_word[32 * lane +: 32]);
+          note_mesh_write(mesh_address(1, word, lane), new_word[32 * lane +: 32]);
+        end
+
+      // access and reset
+      shake_edge = -1;
+      fall_edge = -1;
+      fork
+        begin
+          if (write)
+            u_host.write(mesh_address(1, word, 3), new_word[127:96], 4'hF, response, aborted);
+          else
+            u_host.read(mesh_address(1, word, offset % 4), value, response, aborted);
+          response_edge = core_edges;
+          pin_low_at_response = !core_rst_n;
+        end
+        begin
+          bit found;
+          found = 1'b0;
+          for (int i = 0; i < 400 && !found; i++) begin
+            @(posedge sample_clk);
+            found = !cfg_clk && (write ? (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
+                                       : s_axil_arvalid && s_axil_arready);
+          end
+          if (!found) begin
+            fail($sformatf("%s at offset %0d: no handshake", kind, offset));
+          end else begin
+            shake_edge = core_edges + 1;
+            @(negedge core_clk);
+            core_cycles(offset);
+            core_rst_n = 1'b0;
+            fall_edge = core_edges;
+          end
+        end
+      join
+      if (fall_edge < 0)
+        fall_edge = core_edges;
+      while (core_edges - fall_edge < 40)
+        @(negedge core_clk);
+      before_cfg_edge();
+      core_rst_n = 1'b1;
+      core_cycles(8);
+
+      // outcome
+      if (aborted) begin
+        fail($sformatf("%s at offset %0d: no response", kind, offset));
+        continue;
+      end
+      if (response_edge - (shake_edge > fall_edge ? shake_edge : fall_edge) > 2 * ACCESS_CFG_CYCLES)
+        fail($sformatf("%s at offset %0d: answered %0d core cycles after the handshake and %0d after the pin fell",
+                       kind, offset, response_edge - shake_edge, response_edge - fall_edge));
+      if (response_edge > fall_edge && !pin_low_at_response)
+        fail($sformatf("%s at offset %0d: the response waited for the end of the core reset", kind, offset));
+      if (response == OKAY) begin
+        okay_offsets = {okay_offsets, $sformatf(" %0d", offset)};
+        if (write)
+          note_mesh_write(mesh_address(1, word, 3), new_word[127:96]);
+        else if (value !== stored[32 * (offset % 4) +: 32])
+          fail($sformatf("%s at offset %0d: OKAY with 0x%08h, the word holds 0x%08h", kind, offset, value,
+                         stored[32 * (offset % 4) +: 32]));
+      end else if (response == SLVERR) begin
+        error_offsets = {error_offsets, $sformatf(" %0d", offset)};
+      end else begin
+        fail($sformatf("%s at offset %0d: response %0d", kind, offset, response));
+      end
+      mesh_expect_word(1, word, $sformatf("%s at offset %0d, response %0d", kind, offset, response));
+    end
+    $display("%s with a core reset 0 to %0d cycles after its handshake: OKAY at offsets%s, SLVERR at offsets%s",
+             kind, SWEEP_OFFSETS - 1, okay_offsets == "" ? " none" : okay_offsets,
+             error_offsets == "" ? " none" : error_offsets);
+    reg_expect(ERROR_STATUS, 32'h0, {"ERROR_STATUS after core resets during a ", kind});
+    reg_expect(IRQ_STATUS, 32'h0, {"IRQ_STATUS after core resets during a ", kind});
+  endtask
+
   // Follows the ports of a domain over the edges after its reset pin fell.
   // The core reset takes three edges (synchronizer and distribution
   // register) and the cfg reset two. The valids that the bench holds must
@@ -1822,25 +2119,31 @@ module ldc_tb;
     // AXI ERROR RESPONSES
     // Bursts 3, 5 and 10 get SLVERR and burst 4 DECERR. Bursts 3 and 4 end
     // two row pairs, and 4 and 5 form one, so errors come back to back both
-    // ways. The memory model returns the right pixels with the error, and the
-    // block uses data as returned, so this frame is compared whole.
+    // ways. Burst 20 ends with SLVERR and burst 21 starts with DECERR, so two
+    // bursts meet an error one cycle apart. The memory model returns the
+    // right pixels with the error, and the block uses data as returned, so
+    // this frame is compared whole.
     u_memory.error_of_burst[3] = 2'b10;
     u_memory.error_of_burst[4] = 2'b11;
     u_memory.error_of_burst[5] = 2'b10;
     u_memory.error_of_burst[10] = 2'b10;
+    u_memory.error_of_burst[20] = 2'b10;
+    u_memory.error_beats_of_burst[20] = 4'b1000;
+    u_memory.error_of_burst[21] = 2'b11;
+    u_memory.error_beats_of_burst[21] = 4'b0001;
     position = 0;
     frames = 0;
     run_block(position, marker, frames);
     if (frames != 1)
       fail("the errors case must start with one frame");
     wait_beats(frame_end(1), beat_timeout(frame_end(1)), "frame with error responses");
-    if (u_memory.bursts < 11)
-      fail($sformatf("only %0d bursts, so the error on burst 10 was never sent", u_memory.bursts));
+    if (u_memory.bursts < 22)
+      fail($sformatf("only %0d bursts, so the error on burst 21 was never sent", u_memory.bursts));
     wait_irq_status(IRQ_FRAME, 200, "frame done after error responses");
     reg_expect(IRQ_STATUS, IRQ_FRAME | IRQ_ERROR, "IRQ_STATUS after error responses");
     wait_irq(1'b1, 8, "interrupt after error responses");
     reg_expect(ERROR_STATUS, 32'h04, "ERROR_STATUS after error responses");
-    reg_expect(AXI_ERROR_COUNT, 32'd4, "AXI_ERROR_COUNT after four bad bursts");
+    reg_expect(AXI_ERROR_COUNT, 32'd6, "AXI_ERROR_COUNT after six bad bursts");
     reg_expect(PARITY_COUNT, 32'd0, "PARITY_COUNT after error responses");
     reg_expect(FRAME_COUNT, 32'd1, "FRAME_COUNT after the frame with error responses");
     reg_write(CONTROL, 32'h2);
@@ -1850,6 +2153,7 @@ module ldc_tb;
     reg_expect(ERROR_STATUS, 32'h0, "ERROR_STATUS cleared");
     reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
     u_memory.error_of_burst.delete();
+    u_memory.error_beats_of_burst.delete();
 
     // PARITY
     // One tile bank and the first mesh bank of the case's half store a bit
@@ -1900,11 +2204,40 @@ module ldc_tb;
     ldc_tb_pkg::clear_faults();
     reg_expect(ERROR_STATUS, 32'h01, "ERROR_STATUS with every tile bank faulty");
     expect_parity_count("every tile bank");
+
+    // SATURATION
+    // The same frame runs again from the registers as they stand, with every
+    // tile bank still storing the bit inverted, until the faulty reads pass
+    // 65,535. PARITY_COUNT must then read 0xFFFF.
+    for (int bank = 0; bank < 8; bank++)
+      arm($sformatf("tile_bank%0d", bank), fault_bit);
+    for (int i = 0; i < 40 && parity_reads() <= 32'hFFFF; i++) begin
+      u_stream.restart(0);
+      reg_write(IRQ_STATUS, 32'h7);
+      reg_write(FRAME_CMD, case_half);
+      wait_beats(frame_end(1), beat_timeout(frame_end(1)), "frame run again for a saturated parity count");
+      wait_irq_status(IRQ_FRAME, 200, "frame done for a saturated parity count");
+    end
+    ldc_tb_pkg::clear_faults();
+    $display("parity count saturation: %0d reads of faulty words", parity_reads());
+    if (parity_reads() <= 32'hFFFF)
+      fail($sformatf("only %0d reads of faulty words, too few to saturate PARITY_COUNT", parity_reads()));
+    reg_expect(PARITY_COUNT, 32'h0000_FFFF, "PARITY_COUNT after more than 65,535 parity errors");
     reg_write(CONTROL, 32'h2);
+    reg_expect(PARITY_COUNT, 32'h0, "PARITY_COUNT after CLEAR_COUNTS from saturation");
     reg_write(ERROR_STATUS, 32'h3F);
     reg_write(IRQ_STATUS, 32'h7);
     expect_quiet_end("errors");
   endtask
+
+  function automatic int parity_reads();
+    int total;
+    total = 0;
+    foreach (ldc_tb_pkg::macro_names[i])
+      if (i < 32)
+        total += ldc_tb_pkg::corrupt_reads[i];
+    return total;
+  endfunction
 
   // Every functional read of a word stored with the inverted bit fails its
   // parity check and counts once, in either store.
@@ -2062,7 +2395,16 @@ module ldc_tb;
       test_name = "smoke";
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = "tests/cases";
+    if (!$value$plusargs("frames=%d", frame_limit))
+      frame_limit = 0;
+    last_frame_done = 0;
+    irq_for_frames = !(test_name inside {"registers", "resets", "errors", "bist"});
     $display("run %s, core_clk period %0.3f ns", test_name, period_ns);
+    if (frame_limit > 0) begin
+      $display("run %s ends after its first %0d frames", test_name, frame_limit);
+      if (!(test_name inside {"fisheye", "conflicts", "virus", "stall"}))
+        fail({"+frames is taken by the fisheye, conflicts, virus and stall runs only, not by ", test_name});
+    end
     case (test_name)
       "smoke":     test_smoke();
       "conflicts": test_frames(test_name);
