@@ -191,10 +191,9 @@ held for the plan, and each was fixed in the design.
      - high
      - The cache clocks (tags, arbiter, tile banks, fill engine) run until
        every burst has returned and been written.
-     - message model, ``hazards`` (a burst held back 1,000 cycles past the
-       end of a frame). On the RTL of ``2f82a9a`` the burst that the run
-       delays returns before the frame ends, so the run fails and this
-       check is open.
+     - message model, ``hazards`` (the last burst of the first tail
+       frame's last fill held back 2,000 cycles, past the frame's last
+       beat; the frame must not complete before it is written)
    * - S4
      - Two frames from different source buffers with the same tile
        coordinates. Tags left valid from the first frame hit in the second,

@@ -1103,8 +1103,8 @@ The ``fisheye`` run now measures the sustained rate on three full-height
 150-cycle memory, and reports the lowest of them as
 ``sustained_pixels_per_cycle``. The 128 x 96 window remains as an extra
 figure. The bench run of the sign-off command (``signoff run --only
-design,bench``) on the RTL of commit ``2f82a9a``, at 64 entries, gave these
-figures:
+design,bench``) of the CI run of commit ``ebd4907``, at 64 entries, passed
+16 of 16 items with these figures:
 
 ===================================  ==========
 Figure                               Value
@@ -1118,11 +1118,6 @@ sheared frame                        2.0000
 ``hit_pixels_per_cycle``             2.0000
 ``virus_cycles``                     9,016
 ===================================  ==========
-
-That run passed 15 of its 16 items. ``hazards`` failed, because the burst
-that it delays (the last row of tile (6, 7) of the first tail frame)
-returned before that frame had ended, so the run's check of a burst
-outstanding at a frame's end found none.
 
 Tile cache protocol models
 --------------------------
