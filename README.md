@@ -10,12 +10,13 @@ on a 64-bit AXI4-Stream. Firmware loads the mesh and the frame parameters over
 AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 `fakeram_256x128` macros: eight tile banks and four mesh banks.
 
-![Routed design](runs/pictures/final_019.png)
+![Placed design](runs/pictures/detail_place.png)
 
-The picture is the final database of run 019 with its signal wires (tile
-banks along the north edge, mesh banks in the south-west, pins by edge),
-drawn by `scripts/layout_picture.tcl`, which `make picture-final` runs.
-`make picture` draws the detail-placed database.
+The picture is the detail-placed database of the repaired RTL (run 022):
+tile banks along the north edge, mesh banks in the south-west, pins by edge.
+`make picture` draws it with `scripts/layout_picture.tcl`. Release 1.0's
+routed layout (run 019) is `runs/pictures/final_019.png`, drawn by `make
+picture-final`.
 
 The output is sent in vertical stripes of `STRIPE_WIDTH` pixels, each stripe
 in raster order. This is a deviation from plain raster order: the rated 1.6
@@ -25,104 +26,110 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design is **signed off**. This is **version 1.0**, commit `a24dd9d`
-(tag `v1.0`): the design of `93b1866` with run 019's sign-off figures in
-`runs/signoff.csv`. Its release run (runs/021_release_clean_run.rst), a
-clean `make signoff SIGNOFF_ARGS=--release` of `a24dd9d` itself with an
-empty build folder, gave
+The design at this commit is **not signed off**. Release 1.0 (tag `v1.0`,
+commit `a24dd9d`) was signed off by run 019 and its release run 021
+(runs/021_release_clean_run.rst), and stays reproducible from its tag. The
+RTL has since been repaired for four defects of release 1.0 on legal input,
+each with a bench check that fails on 1.0 and passes now:
 
-    SIGNOFF PASS aachen_ldc: 29 passed; not applicable: frozen, antenna,
-    rebuilt, levels, faults
+- a queued frame never started after a frame whose lookahead was still at
+  work (narrow stripes): the lookahead now stops with the frame's last pair,
+  and a frame completes only when its mesh reads have returned;
+- a stripe of 4,090 pixels or wider never started, because the lookahead's
+  sample step wrapped at 12 bits;
+- the sustained rate on the reference fisheye mesh was 1.38 pixels per cycle
+  on a full-height stripe: the tag unit now keeps each entry's last needed
+  line, a prefetch takes only free or dead entries, and a probe waits instead
+  of being dropped (specification, sections "Tags and replay" and "Lookahead
+  lead");
+- a mesh access during a core reset held the register port until the reset
+  ended: it now gets SLVERR at once and has no effect.
 
-under the release bars, with the record check passing on all 23 recorded
-figures. All ten own checks of `scripts/signoff.sh` passed in the same
-run. It repeated run 019 exactly: the final netlist and DEF are byte for
-byte equal to run 019's, and 117 of the 118 sign-off figures are equal (the other is a simulation's run time). The
-BIST run on the final netlist (`gatesim`, `final/test=bist`) and the scan
-shift through all 16 chains passed in this release run. An earlier
-release sign-off on run 019's build (run 020) gave the same verdict.
+The sustained rate is now measured as the lowest of three full-height
+128-pixel stripes of the reference frame (edges and middle), not on a
+96-line window, and the floorplan check fails when the starting utilization
+leaves 54% by more than one point (specification, section "Die size").
 
-Run 019 (runs/019_closure_run.rst), a clean `make signoff
-SIGNOFF_ARGS=--record` of commit `93b1866` with an empty build folder,
-gave **SIGNOFF PASS**:
+The repaired RTL passes the bench, coverage and mutants (the CI run of
+`ebd4907`, section "Test command"), and the flow took it through global
+route with no overflow and setup met at that stage's estimate (run 022,
+runs/022_defect_repairs.rst). It has not been
+routed, and no sign-off run of it exists, so the layout, timing, power and
+IR figures below are release 1.0's (run 019) and do not describe this RTL.
+The next work is one clean `make signoff` of the repaired commit, with
+SIGNOFF PASS, every own check and BIST on its final netlist.
 
-    SIGNOFF PASS aachen_ldc: 28 passed; not applicable: frozen, antenna,
-    rebuilt, levels, faults, record
+Known weak points, with no failing check:
 
-with an empty pending list, and every own check of `scripts/signoff.sh`
-passed in the same run: skew (`core_clk` 67.7 ps at SS, 59.8 ps at TT,
-69.1 ps at FF), floorplan rules, SLVT share (18.70%), the drop at the
-clock cells (1.288%), idle power (5.96%), scan shift through all chains
-(40 of 40) and the four-state run (12 of 12). Record was not applicable
-because that run wrote its figures to `runs/signoff.csv` (`--record`);
-they are committed in `a24dd9d`.
-
-The clock slew at TT, the last item open after run 018 (88.1 ps on 16
-BIST-tree clock pins against 60 ps), passed at 34.7 ps with no pin over:
-the clock tree stage now moves a leaf buffer that drives only clock pins
-and lies over 20 um from their centre to that centre (`9c6071e`). Runs
-015, 017 and 018 had missed it with other fixes.
-
-Runs 011, 013, 014, 015, 017, 018 and 019 are the full runs of the
-closure; each has its record in `runs/`.
-
-What stays open or rests on estimates, though no sign-off check fails:
-
-- The standard-cell area, 23,929 um2, is twice the plan's 12,000 um2 (a
-  planning figure, not a sign-off limit; the outline and its utilization
-  are met).
-- The margins are thin: setup +6.2 ps at SS and hold +5.1 ps at FF.
+- Standard-cell area: 21,759 um2 at synthesis (23,929 um2 final for
+  release 1.0), about twice the plan's 12,000 um2 (a planning figure, not a
+  sign-off limit).
+- Release 1.0's margins were thin (setup +6.2 ps at SS, hold +5.1 ps at
+  FF). The repaired RTL needed 11,180 hold buffers at the clock tree stage
+  against 7,973, and 8% more global-route wire, which was not traced.
 - Power and IR drop rest on an assumed SRAM power, and SRAM timing on a
   typical-only view with a 10% derate (integration notes, section
-  "Estimates and known limits").
-- Sign-off's `rtl` check proved 20,271 of 20,305 registers' next states;
-  34 of 60,642 compare points, in the interpolators' side products, rest
-  on 64 random runs of 20,000 cycles, not on a proof.
+  "Estimates and known limits"). The `virus` run is now a third shorter, so
+  its power will change.
+- A core reset in the cycle in which the core takes a command or completes
+  a frame is reported by the `cfg_clk` phase (interface, section "Resets").
+- The tag unit's drop of a waiting probe after the frame's last pair is not
+  reached by any bench run, because the drop at the raster's line comes
+  first. The `probes` case fails only when both are removed (bench
+  description, "Waiting probes").
+- Mutants 14, 96, 101 and 106 survive. They change only which tag entry is
+  replaced and when, which the interface leaves free, and no test catches
+  them yet (bench description, "Mutant survivors").
+- The idle-power check now takes its full load from the fisheye run's first
+  frame (`+frames=1`), because the run is about 450,000 cycles long. It has
+  not yet run at gate level on this RTL.
+- Release 1.0's `rtl` check proved 20,271 of 20,305 registers' next states;
+  34 compare points rest on 64 random runs, not on a proof.
 
 ## Targets and results
 
-The figures are those of release 1.0: run 019 (runs/019_closure_run.rst),
-a clean `make signoff` of `93b1866`, with the own-check figures from
-`scripts/signoff.sh` in the same run. The release run (run 021), a clean
-`make signoff` of `a24dd9d`, gave the same figures. Earlier runs' figures
-are in their records.
+Bench, coverage and mutant figures are from the CI run of `ebd4907` (the
+RTL and bench of this commit), the flow figures from run 022
+(runs/022_defect_repairs.rst). Layout and sign-off figures are release 1.0's, run 019, a clean `make
+signoff` of `93b1866`, repeated by the release run 021; they are marked
+"1.0" and must be measured again on the repaired RTL.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 019 sign-off, bench |
-| Sustained throughput, reference fisheye corner stripe (`fisheye`) | at least 1.6 pixels per cycle | 1.8237 (sheared frame 1.8889) | met | run 019 sign-off, bench |
-| Bench runs on the RTL | all pass | 16 of 16 items | met | run 019 sign-off |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items | met | run 019 sign-off |
-| Coverage (lines, branches) | 90%, 90% | 99.7%, 98.9% | met | run 019 sign-off |
-| Mutants (all, control) | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | met | run 019 sign-off |
-| Standard cells | planned 175,000 (corrected by the first full synthesis); the check allows 1.5 times | 173,448 at synthesis; 160,228 logic cells, buffers and ties aside; 183,692 final | met | run 019 |
-| Standard-cell area | planned 12,000 um2 | 23,929 um2 final | over the plan | run 019 |
-| Outline and utilization | fixed at RTL freeze: 331.29 x 220.86 um (73,170 um2 at most), derived as 3:2 at 54% | 331.29 x 220.86 um, 54.0% at the floorplan, 57.6% placed | met | run 019 |
-| Setup, extracted, OCV, uncertainty | 0 | func: +6.2 ps SS, +215.1 ps TT, +257.2 ps FF; shift: +5,069.8 ps SS | met | run 019 |
-| Hold, extracted | 0 | func and shift: +6.2 ps SS, +10.2 ps TT, +5.1 ps FF | met | run 019 |
-| Slew, capacitance, port buffers | clean | 0 pins over at SS, TT and FF (worst slew 303.4 ps at SS against 320 ps); capacitance and port buffers clean | met | run 019 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 67.7 ps SS, 59.8 ps TT, 69.1 ps FF; `cfg_clk` 32.3, 25.6, 22.9 ps | met | run 019 |
-| Port skew (sign-off) | 50 ps | `core_clk` 30.6 ps SS, 26.7 ps TT, 24.9 ps FF | met | run 019 |
-| Clock slew (sign-off) | 60 ps at TT | 34.7 ps, 0 of 19,211 clock pins over | met | run 019 |
-| SLVT share of cells (own check) | at most 28% | 18.70% of 183,692 | met | run 019 |
-| Power, `virus` run, typical | reported | 98.06 mW | reported | run 019 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.288% VDD (9.02 mV), 1.182% VSS | met | run 019 |
-| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.288% VDD, 1.182% VSS at `clkbuf_3_4_0_mesh_clk`; 0 of 4,704 clock cells over | met | run 019 |
-| Idle standard-cell power (own check) | at most 15% of full load | 2.928 mW idle against 49.127 mW `fisheye`, 5.96%, typical, extracted | met | run 019 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 checks on `6_final.v` | met | run 019 |
-| Four-state run after reset (own check) | every output known | 12 of 12, `scan_out` included | met | run 019 |
-| Routing, DRC, LVS, antennas | clean | routing 0 violations, 0 opens, 0 shorts; DRC 0 judged violations in the 157 of 782 windows that the deck ran on (119,649 markers in 17 rules that stock blocks break too, not judged), 0 wires missing from the GDS; LVS 0 shorts, 0 opens (no device extraction: the kit has no LVS deck); no antenna rules | met | run 019 |
-| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 019 |
-| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items; outputs, clocks, resets and macro inputs proved, no difference in 64 random runs | met | run 019 |
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | CI run of `ebd4907` |
+| Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation); window 2.0000, sheared frame 2.0000 | met | CI run of `ebd4907`; run 022 |
+| Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation | met | CI run of `ebd4907` |
+| Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%); survivors 17 (equivalent), 14, 96, 101 and 106 (victim choice only, no test yet) | met | CI run of `ebd4907` |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 1.0: 24 of 24 items | not yet run | run 019 |
+| Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis (1.0: 173,448; 183,692 final) | met at synthesis | run 022 |
+| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis (1.0: 23,929 um2 final) | over the plan | run 022 |
+| Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 56.7% placed | met | run 022 |
+| Setup, extracted, OCV, uncertainty | 0 | flow estimate at global route +20.1 ps (stage margin met); 1.0 sign-off: func +6.2 ps SS, +215.1 ps TT, +257.2 ps FF, shift +5,069.8 ps SS | open | run 022; run 019 |
+| Hold, extracted | 0 | clock tree stage +15.8 ps SS, +12.9 ps FF; 1.0 sign-off +6.2 ps SS, +10.2 ps TT, +5.1 ps FF | open | run 022; run 019 |
+| Slew, capacitance, port buffers | clean | 1.0: 0 pins over at SS, TT and FF | open | run 019 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | 1.0: `core_clk` 67.7 ps SS, 59.8 ps TT, 69.1 ps FF; `cfg_clk` 32.3, 25.6, 22.9 ps | open | run 019 |
+| Port skew (sign-off) | 50 ps | 1.0: `core_clk` 30.6 ps SS | open | run 019 |
+| Clock slew (sign-off) | 60 ps at TT | 1.0: 34.7 ps | open | run 019 |
+| SLVT share of cells (own check) | at most 28% | 1.0: 18.70% of 183,692 | open | run 019 |
+| Power, `virus` run, typical | reported | 1.0: 98.06 mW; the run is now 9,016 cycles (1.0: 13,178) | open | run 019 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.0: 1.288% VDD, 1.182% VSS | open | run 019 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.0: 1.288% VDD, 0 of 4,704 clock cells over | open | run 019 |
+| Idle standard-cell power (own check) | at most 15% of full load | 1.0: 5.96% (full load now the fisheye window frame) | open | run 019 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 1.0: 40 of 40 | open | run 019 |
+| Four-state run after reset (own check) | every output known | 1.0: 12 of 12 | open | run 019 |
+| Routing, DRC, LVS, antennas | clean | 1.0: routing 0 violations; DRC 0 judged violations; LVS 0 shorts, 0 opens; global route of the repaired RTL without overflow | open | run 019; run 022 |
+| Equivalence, final against synthesized | proved | 1.0: 6 of 6 items | open | run 019 |
+| Final netlist against the RTL (`rtl`) | proved | 1.0: 7 of 7 items | open | run 019 |
 
-The cell count is three and a half times the plan's first estimate; the
-planned size is now 175,000 cells, from the first full synthesis. At the
-plan's 1.6 pixels per cycle the interpolation and filter multipliers (about
-60,000 cells), the tag store (18,000) and the fill engine and crossbar
-(20,000) dominate. ASAP7 cells are small, so the area is 1.8 times the
-estimate. `TAG_ENTRIES` was measured at 64, 56, 48 and 32 entries (run 012,
-specification section "Die size"): below 64 the sheared fisheye frame falls
-under 1.6 pixels per cycle, so it stays 64.
+"Open" means not yet measured on the repaired RTL: release 1.0 met each of
+these targets, and the next full run must meet them again.
+
+The cell count is three and a half times the plan's first estimate, so the
+planned size is 175,000 cells, from the first full synthesis. The
+interpolation and filter multipliers (about 60,000 cells), the tag store
+and the fill engine and crossbar dominate. `TAG_ENTRIES` stays 64
+(specification, section "Die size").
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -164,6 +171,16 @@ lock,design,bench,coverage,mutants` passed 16 of 16 bench items, 99.7% of
 lines and 98.9% of branches, and caught 29 of 30 and 20 of 20 mutants. The
 one survivor is shown equivalent in the bench description.
 
+Changes after release 1.0, each for a bench check that fails on 1.0:
+
+- `52fa6ac`: the lookahead's sample step is a 13-bit sum (`hits`, stripes of
+  4,090 and 4,094 pixels).
+- `9d7a13b`: a mesh access while the core is in reset gets SLVERR (`resets`).
+- `c96b763`: the frame hand-over (`smoke`, narrow frames followed by a queued
+  frame).
+- `11a65b2`, `fd7e128`, `27d60d7`: line-age victims and waiting probes in the
+  tag unit (`fisheye`, three full-height stripes).
+
 ## Tools
 
 The project needs the machine's EDA tools on the PATH: `signoff` (the
@@ -182,9 +199,11 @@ the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supplies, floorplan and scan rules),
 `signoff run --early` on the placed database, and the four-state simulation
 after reset. It closes with a line `ci: N passed, M failed`. On a clean
-clone of commit `f534dd9`, with an empty HOME, `.ci/run` passed all four
-steps in 31 minutes (`ci: 4 passed, 0 failed`). Later commits change only
-this README.
+clone of commit `ebd4907`, with an empty HOME, `.ci/run` passed all four
+steps in 39 minutes (`ci: 4 passed, 0 failed`): the floorplan check read
+54.54% at the floorplan (53.0% to 55.0% allowed) and global placement
++8.5 ps, the early sign-off passed 5 of 5 checks and the four-state run 12
+of 12. Later commits change only documents and run records.
 
 ## Flow and sign-off
 
