@@ -123,10 +123,24 @@ the register read data at -35.0 ps in one iteration) with 62 buffers and
 99 resized cells. The rise in hold buffers (40%) and in wire (8%) was not
 traced. The first full run will show whether they cost the route stage.
 
+Gate-level runs
+---------------
+
+``signoff run --only gatesim`` on the synthesized netlist of this run
+(``1_2_yosys.v``): 12 of 13 items passed. Every bench run passed on that
+netlist from three random starts and from all ones, ``bist`` among them.
+The thirteenth item failed because there is no final netlist yet::
+
+    error final/build: files.odb: there is no file build/flow/results/asap7/aachen_ldc/base/6_final.odb
+
+The fisheye run took 56 s at gate level (8,100 cycles a second), and the 48
+runs together 383 s, so the longer fisheye run fits the sign-off run.
+
 Not run
 -------
 
 Detailed routing, the ECO, the final stages, the views, the sign-off run,
-the own checks (skew, IR, idle power, scan, four-state run) and gate-level
-simulation of the repaired RTL. The release 1.0 figures of the README do
+the own checks on final data (skew, IR at the clock cells, idle power, scan
+shift) and gate-level simulation of a final netlist. The four-state run
+after reset passed 12 of 12 on the RTL in the CI run of ``ebd4907``. The release 1.0 figures of the README do
 not describe this RTL until that run exists.

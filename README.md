@@ -101,7 +101,7 @@ signoff` of `93b1866`, repeated by the release run 021; they are marked
 | Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation | met | CI run of `ebd4907` |
 | Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%); survivors 17 (equivalent), 14, 96, 101 and 106 (victim choice only, no test yet) | met | CI run of `ebd4907` |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 1.0: 24 of 24 items | not yet run | run 019 |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | synthesized netlist: all 12 runs from 4 starts, BIST included; final netlist not yet built (1.0: 24 of 24 items) | open | run 022; run 019 |
 | Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis (1.0: 173,448; 183,692 final) | met at synthesis | run 022 |
 | Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis (1.0: 23,929 um2 final) | over the plan | run 022 |
 | Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 56.7% placed | met | run 022 |
