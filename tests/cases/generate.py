@@ -45,6 +45,7 @@ class Case:
     invert_parity: bool = False      # write wrong parity bits, the block recomputes them
     needs_conflicts: bool = False
     needs_windows: bool = False      # pairs one and two tiles apart both ways, in x and in y
+    fetch_once: bool = False         # the replacement rules let every tile be fetched once
 
 
 # MESH CONSTRUCTION
@@ -512,9 +513,42 @@ def case_probes():
                            [Frame(tail, tail_mesh), Frame(queued, queued_mesh)]])
 
 
+def case_victims():
+    # Three source tile rows and 90 tile columns. Lines 0 to 31 read tile
+    # columns 0 to 19 of all three rows at five source pixels per output
+    # pixel, so about one tile column in five lies between the lookahead's
+    # samples, while the rows read swing from row 2 to row 0 and back. Lines
+    # 32 to 55 then narrow to tile columns 20 and 21 of row 2, and from line
+    # 64 on every line reads the 64 tiles of columns 20 to 51 in rows 1 and 2
+    # within its first 56 pixels.
+    def mapping(x, y):
+        row = np.floor(y / 8.0 + 0.5)
+        spread = np.minimum(5.0 * x + 2.0 + np.where(row % 2 == 1, 12.0, 0.0), 310.0)
+        fold = np.interp(x, [-8.0, 40.0, 48.0, 56.0, 136.0], [231.0, 818.0, 818.0, 329.0, 344.0])
+        sx = np.select([row <= 3, row == 4, row <= 7], [spread, 308.0 + 0.0 * x, 329.0 + 13.0 * x / 127.0],
+                       fold)
+        sy = np.select([row <= 3, row == 4, row <= 7], [np.where(row % 2 == 1, 2.0, 20.0), 20.0, 16.5],
+                       15.5)
+        return sx, sy
+
+    source = ldc.SourceFrame(base=0x01_7000_0000, stride=5760, width=1440, height=24,
+                             seed=0x0000F1C7)
+    mesh = build_mesh(18, 11, 3, 3, mapping)
+    params = ldc.FrameParams(source, 128, 80, 128, 3, 3, 18, 0)
+
+    def sparse(x, y):
+        return 11.0 * x + 9.0, 2.5 + 0.0 * y
+
+    sparse_source = ldc.SourceFrame(base=0x01_7400_0000, stride=2048, width=512, height=16,
+                                    seed=0x0000F1C8)
+    sparse_mesh = build_mesh(10, 3, 3, 3, sparse)
+    sparse_params = ldc.FrameParams(sparse_source, 64, 16, 64, 3, 3, 10, 1)
+    return Case("victims", [[Frame(params, mesh)], [Frame(sparse_params, sparse_mesh)]], fetch_once=True)
+
+
 CASES = [case_smoke, case_hits, case_fisheye, case_virus, case_conflicts,
          case_stall, case_resets, case_errors, case_registers, case_hazards,
-         case_handover, case_wide, case_probes]
+         case_handover, case_wide, case_probes, case_victims]
 
 
 # FILES
@@ -569,6 +603,90 @@ def used_tiles(result):
             int(result.y0.min()) >> 3, int(bottom.max()) >> 3)
 
 
+# FETCH COUNT
+# Lines are counted by the raster's line index, which runs on across stripes.
+# The probe footprint follows the lookahead of the specification. Its source
+# point comes from weights cut to their upper eight bits, so each probe is
+# widened by the largest error that the cut weights give at that point, and
+# by one sixteenth of a pixel for the rounding.
+TAG_ENTRIES = 64
+PROBE_SPACING = 8
+PROBE_LEAD = 23
+PROBE_REACH = 9
+
+
+def tile_lines(result, mesh):
+    """The output lines that read each tile, each with the tile's first pixel
+    from the start of its stripe line, and the sampled lines that probe it."""
+    params = result.params
+    source = params.source
+    vertices = mesh.read(result.rows, result.columns, params.mesh_columns)
+    reads = {}
+    probes = {}
+    for stripe, left in enumerate(range(0, params.out_width, params.stripe_width)):
+        right = min(left + params.stripe_width, params.out_width)
+        for y in range(params.out_height):
+            line = stripe * params.out_height + y
+            for x in range(left, right):
+                for tile_x in range(result.x0[y, x] >> 4, ((result.x0[y, x] + result.x_step[y, x]) >> 4) + 1):
+                    for tile_y in range(result.y0[y, x] >> 3, ((result.y0[y, x] + result.y_step[y, x]) >> 3) + 1):
+                        reads.setdefault((tile_x, tile_y), {}).setdefault(line, x - left)
+        samples = sorted(set(range(left, right - 1, PROBE_SPACING)) | {right - 1})
+        for y in range(0, params.out_height, PROBE_SPACING):
+            line = stripe * params.out_height + y
+            for x in samples:
+                cut = result.weights[y, x, :2] & 255
+                error = [-(-int(np.sum(cut * np.abs(vertices[y, x, :2, axis] - vertices[y, x, 2, axis])))
+                           // 32768) + 1 for axis in (0, 1)]
+                point_x = 16 * x + int(result.dx[y, x])
+                point_y = 16 * y + int(result.dy[y, x])
+                low_x = int(np.clip(point_x - error[0] - 128 >> 4, 0, source.width - 1)) >> 4
+                high_x = int(np.clip(point_x + error[0] + 144 >> 4, 0, source.width - 1)) >> 4
+                low_y = int(np.clip(point_y - error[1] >> 4, 0, source.height - 1)) >> 3
+                high_y = int(np.clip((point_y + error[1] >> 4) + PROBE_REACH, 0, source.height - 1)) >> 3
+                for tile_x in range(low_x, high_x + 1):
+                    for tile_y in range(low_y, high_y + 1):
+                        probes.setdefault((tile_x, tile_y), set()).add(line)
+    return reads, probes
+
+
+def fetch_once(result, mesh):
+    """Checks that the replacement rules of the specification let the frame
+    fetch every tile once, and returns the number of tiles, the last line
+    that needs a free entry, the tiles that may be allocated by then and the
+    most tiles that may be live at once.
+
+    A pair keeps its tile live to the raster's line plus one. Fewer pairs
+    wait between the raster and the tag stage than half a stripe line holds,
+    so a tile read on every line from a to b, each time in the first half of
+    the line, stays live from a to b + 2. A probe keeps its tile live to its
+    sample line plus 9 and may come 23 lines ahead, so the probes of such a
+    tile must lie from a - 8 to b + 1. Any other tile can die and be needed
+    again, so its last use must come while a free entry is left, because a
+    free entry is taken before a dead one. After that an allocation always
+    finds a free or dead entry if no more than 64 tiles can be live at once,
+    so no live tile is replaced."""
+    reads, probes = tile_lines(result, mesh)
+    first = {}
+    live_to = {}
+    free_needed = -1
+    for tile in set(reads) | set(probes):
+        first_pixel = reads.get(tile, {})
+        read = sorted(first_pixel)
+        probed = sorted(probes.get(tile, ()))
+        first[tile] = min(read[:1] + [line - PROBE_LEAD for line in probed[:1]])
+        live_to[tile] = max([line + 2 for line in read[-1:]] + [line + PROBE_REACH for line in probed[-1:]])
+        whole = bool(read) and read[-1] - read[0] + 1 == len(read) \
+            and all(2 * first_pixel[line] < result.params.stripe_width for line in read[1:]) \
+            and all(read[0] - PROBE_REACH < line <= read[-1] + 1 for line in probed)
+        if not whole:
+            free_needed = max(free_needed, max(read[-1:] + probed[-1:]) + 1)
+    allocated = sum(1 for line in first.values() if line <= free_needed)
+    lines = range(min(first.values()), max(live_to.values()) + 1)
+    live = max(sum(1 for tile in first if first[tile] <= line <= live_to[tile]) for line in lines)
+    return len(first), free_needed, allocated, live
+
+
 def window_offsets(result, rows=False):
     """Pairs by tile column offset of lane 1 from lane 0, -2 to 2, where the
     lanes' tile rows fit one 2 x 2 window and neither lane spans two tile
@@ -620,19 +738,27 @@ def generate(case):
             if case.needs_windows and frame is case.blocks[-1][-1] and min(window_rows.values()) == 0:
                 raise SystemExit("%s: lane 1 is not one and two tile rows from lane 0 both ways: %s"
                                  % (case.name, window_rows))
+            fetches = ""
+            if case.fetch_once:
+                tiles, free_needed, allocated, live = fetch_once(result, ldc.MeshHalf(frame.mesh))
+                if allocated > TAG_ENTRIES or live > TAG_ENTRIES:
+                    raise SystemExit("%s: %d tiles may be allocated by line %d and %d live at once, "
+                                     "more than %d" % (case.name, allocated, free_needed, live, TAG_ENTRIES))
+                fetches = (", each of %d tiles fetched once (%d allocated by line %d, at most %d live)"
+                           % (tiles, allocated, free_needed, live))
             saturated = int(np.count_nonzero(result.channels == 1023))
             tiles = used_tiles(result)
             summary.append("  frame %dx%d stripe %d pitch %dx%d half %d: %d beats, weights ok "
                            "on %d pixels, %d clamped, %d saturated channels, %d conflict pairs, "
                            "tiles x %d to %d, y %d to %d, lane 1 tile columns off by -2 -1 1 2: %s, "
-                           "rows: %s"
+                           "rows: %s%s"
                            % (frame.params.out_width, frame.params.out_height,
                               frame.params.stripe_width, 1 << frame.params.pitch_x_log2,
                               1 << frame.params.pitch_y_log2, frame.params.mesh_half,
                               len(beats), checked, np.count_nonzero(result.clamped),
                               saturated, conflicts, *tiles,
                               " ".join(str(windows[step]) for step in (-2, -1, 1, 2)),
-                              " ".join(str(window_rows[step]) for step in (-2, -1, 1, 2))))
+                              " ".join(str(window_rows[step]) for step in (-2, -1, 1, 2)), fetches))
         writes.append(END_BLOCK if len(block) == 1 else END_BLOCK_ALL_FRAMES)
 
     if len(memory) > 32:
