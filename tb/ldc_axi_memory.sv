@@ -70,6 +70,11 @@ module ldc_axi_memory (
   int          wait_cycles;
   bit          delayed_open;
   longint      delayed_return_edge;
+  bit          count_repeats;            // count bursts by address
+  int          reads_of [logic [39:0]];
+  int          repeats;                  // bursts at an address already read
+  logic [39:0] first_repeat;
+  longint      first_repeat_edge;
 
   burst_t      queue [$];
   int          beat_number;
@@ -101,6 +106,10 @@ module ldc_axi_memory (
     last_beat_edge = -1;
     outstanding_peak = 0;
     longest_wait = 0;
+    reads_of.delete();
+    repeats = 0;
+    first_repeat = '0;
+    first_repeat_edge = -1;
   endfunction
 
   function automatic logic [31:0] next_random();
@@ -185,6 +194,18 @@ module ldc_axi_memory (
     end
     if (trace)
       $display("burst %0d at edge %0d: 0x%010h%s", bursts, edges + 1, araddr, burst.delayed ? " delayed" : "");
+    if (count_repeats) begin
+      if (reads_of.exists(araddr)) begin
+        if (repeats == 0) begin
+          first_repeat = araddr;
+          first_repeat_edge = edges + 1;
+        end
+        repeats++;
+        reads_of[araddr]++;
+      end else begin
+        reads_of[araddr] = 1;
+      end
+    end
     queue.push_back(burst);
     if (first_burst_edge < 0)
       first_burst_edge = edges + 1;
@@ -228,6 +249,7 @@ module ldc_axi_memory (
     delay_cycles = 0;
     delayed_open = 1'b0;
     delayed_return_edge = -1;
+    count_repeats = 1'b0;
     wait_cycles = 0;
     random_state = 32'h1234_5678;
     errors = 0;

@@ -931,6 +931,7 @@ module ldc_tb;
       fail($sformatf("hits: %0.4f pixels per cycle over the last frame, below 2.0", rate));
     test_wide();
     test_probes();
+    test_victims();
   endtask
 
   // WIDEST STRIPES
@@ -1059,6 +1060,47 @@ module ldc_tb;
     end
     u_memory.latency = saved_latency;
     expect_quiet_end("probes");
+  endtask
+
+  // VICTIM CHOICE
+  // The replacement rules let each frame of this case fetch every tile once,
+  // so no burst address may be read twice within a frame. A repeat means
+  // that a tile was replaced while it was still needed.
+  task automatic test_victims();
+    int          position;
+    int          frames;
+    int          counted;
+    longint      start;
+    logic [47:0] marker;
+    logic [31:0] value;
+    load_case("victims");
+    u_memory.clear_counts();
+    u_stream.clear_counts();
+    u_stream.restart(0);
+    reg_read(FRAME_COUNT, value);
+    counted = value[15:0];
+    position = 0;
+    frames = 0;
+    u_memory.count_repeats = 1'b1;
+    while (position < write_count) begin
+      u_memory.clear_counts();
+      run_block(position, marker, frames);
+      start = core_edges;
+      wait_beats(frame_end(frames), beat_timeout(frame_end(frames) - frame_start[frames - 1]),
+                 $sformatf("victims frame %0d", frames - 1));
+      $display("victims frame %0d: %0d bursts at %0d addresses, %0d beats in %0d cycles from FRAME_CMD",
+               frames - 1, u_memory.bursts, u_memory.reads_of.num(), u_stream.index - frame_start[frames - 1],
+               core_edges - start);
+      if (u_memory.repeats != 0)
+        fail($sformatf("victims frame %0d: %0d bursts repeat an address, the first 0x%010h at edge %0d",
+                       frames - 1, u_memory.repeats, u_memory.first_repeat, u_memory.first_repeat_edge));
+      if (u_stream.index < frame_end(frames))
+        abandon_frame(frames, counted);
+      else
+        expect_frame_done(counted + frames, $sformatf("victims frame %0d", frames - 1));
+    end
+    u_memory.count_repeats = 1'b0;
+    expect_quiet_end("victims");
   endtask
 
   // Every frame reads about one source pixel per output pixel in stripes of
