@@ -77,9 +77,10 @@ Known weak points, with no failing check:
   reached by any bench run, because the drop at the raster's line comes
   first. The `probes` case fails only when both are removed (bench
   description, "Waiting probes").
-- Mutants 14, 96, 101 and 106 survive. They change only which tag entry is
-  replaced and when, which the interface leaves free, and no test catches
-  them yet (bench description, "Mutant survivors").
+- The `victims` case, which catches the tag unit's victim and last-line
+  mutants, assumes that fewer pairs wait between the raster and the tag
+  stage than half a stripe line holds. The specification gives no such
+  bound (test cases, section "Fetch once").
 - The idle-power check now takes its full load from the fisheye run's first
   frame (`+frames=1`), because the run is about 450,000 cycles long. It has
   not yet run at gate level on this RTL.
@@ -100,7 +101,7 @@ signoff` of `93b1866`, repeated by the release run 021; they are marked
 | Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation); window 2.0000, sheared frame 2.0000 | met | CI run of `ebd4907`; run 022 |
 | Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation | met | CI run of `ebd4907` |
 | Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85.0%); survivors 17 (equivalent), 14, 96, 101 and 106 (victim choice only, no test yet) | met | CI run of `ebd4907` |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent); 14, 96, 101 and 106 of the run before now fail the `victims` case | met | mutants run of `3cc9ac1` |
 | Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | synthesized netlist: all 12 runs from 4 starts, BIST included; final netlist not yet built (1.0: 24 of 24 items) | open | run 022; run 019 |
 | Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis (1.0: 173,448; 183,692 final) | met at synthesis | run 022 |
 | Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis (1.0: 23,929 um2 final) | over the plan | run 022 |
