@@ -333,6 +333,14 @@ foreach root $roots {
     }
   }
 }
+# A leaf net never becomes a parent, since the leaf would then hang one
+# stage below the registers beside it: in run 023 the buffers of tile
+# banks 3 and 7 moved onto bank 6's macro clock net, and bank 3's clock
+# pin came 151 ps after the earliest register at SS on extraction.
+array unset leaf_net_names
+foreach item [leaf_nets] {
+  set leaf_net_names([[lindex $item 0] getName]) 1
+}
 set moved 0
 foreach item [leaf_nets] {
   set net [lindex $item 0]
@@ -353,6 +361,7 @@ foreach item [leaf_nets] {
       lassign $candidate candidate_net candidate_depth candidate_tree driver
       if {$candidate_depth > $depth || $candidate_depth < $lowest || $candidate_tree ne $tree} continue
       if {[$candidate_net getName] in $trunk_nets} continue
+      if {[info exists leaf_net_names([$candidate_net getName])]} continue
       lassign [$driver getLocation] driver_x driver_y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance < $best_distance} {
