@@ -14,7 +14,9 @@ clean ``make signoff`` of release 1.0 (commit ``a24dd9d``). The release run
 built the same final database and gave the same figures. The RTL described
 here differs from that release in its frame completion, in mesh accesses
 during a core reset, in the widest stripes and in the tag unit's victim
-rule, and the run records hold no flow run of it yet.
+rule. Its first layout (run 023) missed the block's 80 ps of clock skew
+(87.2 ps on ``core_clk`` at SS after the route stage's ECO) and was not
+signed off, so no figure below describes it yet.
 
 Clocks
 ------

@@ -223,3 +223,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - \-
      - 21,759 (synthesis)
+   * - 023_repaired_full_run
+     - 27d60d7 (clone of 83ae730)
+     - clean make signoff to the final database; sign-off as partial runs; own skew check missed (87.3 ps at SS after the ECO)
+     - +17.7 (ECO extraction, SS)
+     - 0
+     - +3.0 (ECO extraction)
+     - 0
+     - 0 (router)
+     - 24,913 (final)

@@ -51,13 +51,26 @@ The sustained rate is now measured as the lowest of three full-height
 leaves 54% by more than one point (specification, section "Die size").
 
 The repaired RTL passes the bench, coverage and mutants (the CI run of
-`ebd4907`, section "Test command"), and the flow took it through global
-route with no overflow and setup met at that stage's estimate (run 022,
-runs/022_defect_repairs.rst). It has not been
-routed, and no sign-off run of it exists, so the layout, timing, power and
-IR figures below are release 1.0's (run 019) and do not describe this RTL.
-The next work is one clean `make signoff` of the repaired commit, with
-SIGNOFF PASS, every own check and BIST on its final netlist.
+`ebd4907`, section "Test command"; mutants with the `victims` case from
+the run of `3cc9ac1`). Run 023, a clean `make signoff` of `83ae730`
+(runs/023_repaired_full_run.rst), routed it, but the clock tree missed
+the specification's 80 ps of skew: after the route stage's ECO the
+extracted `core_clk` skew was 87.2 ps at SS and 81.9 ps at FF, with tile
+bank 3's clock pin the latest. The clock tree stage had hung the clock
+buffers of tile banks 3 and 7 on bank 6's macro clock net, one stage below
+the registers around them. Since `fa4b015` that step takes only inner tree
+nets, which at the clock tree stage cut the `core_clk` sink spread at SS
+from 183.5 to 115.1 ps and the hold buffers from 11,180 to 9,301 (a trial
+on run 023's placement).
+On run 023's final data the sign-off checks that ran before the session
+ended passed (setup +17.7 ps and hold +3.0 ps at their worst corners,
+routing, DRC, LVS, equivalence and `rtl`, run as partial runs), but no
+whole sign-off run of it exists.
+
+The next work is one clean `make signoff` of the current commit, with
+SIGNOFF PASS, every own check and BIST on its final netlist. Until then
+the layout, timing, power and IR figures below are release 1.0's (run 019)
+unless marked as run 023's.
 
 Known weak points, with no failing check:
 
@@ -65,8 +78,9 @@ Known weak points, with no failing check:
   release 1.0), about twice the plan's 12,000 um2 (a planning figure, not a
   sign-off limit).
 - Release 1.0's margins were thin (setup +6.2 ps at SS, hold +5.1 ps at
-  FF). The repaired RTL needed 11,180 hold buffers at the clock tree stage
-  against 7,973, and 8% more global-route wire, which was not traced.
+  FF). With the clock tree fix of `fa4b015` the repaired RTL still needs
+  9,301 hold buffers at the clock tree stage against 7,973, and its
+  global-route wire is 7% above release 1.0's. Neither was traced further.
 - Power and IR drop rest on an assumed SRAM power, and SRAM timing on a
   typical-only view with a 10% derate (integration notes, section
   "Estimates and known limits"). The `virus` run is now a third shorter, so
@@ -89,39 +103,41 @@ Known weak points, with no failing check:
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from the CI run of `ebd4907` (the
-RTL and bench of this commit), the flow figures from run 022
-(runs/022_defect_repairs.rst). Layout and sign-off figures are release 1.0's, run 019, a clean `make
-signoff` of `93b1866`, repeated by the release run 021; they are marked
-"1.0" and must be measured again on the repaired RTL.
+Bench and coverage figures are from the CI run of `ebd4907` (the RTL of
+this commit, the bench without the `victims` case), mutants from the
+mutants run of `3cc9ac1` (the bench of this commit), and the flow figures
+to global route from run 022, which run 023 repeated exactly. Layout and
+sign-off figures are release 1.0's, run 019, a clean `make signoff` of
+`93b1866`, repeated by the release run 021; they are marked "1.0" and must
+be measured again on the repaired RTL.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | CI run of `ebd4907` |
 | Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation); window 2.0000, sheared frame 2.0000 | met | CI run of `ebd4907`; run 022 |
-| Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation | met | CI run of `ebd4907` |
+| Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation; with the `victims` case 16 of 16 (bench run of `3cc9ac1`, one core) | met | CI run of `ebd4907`; bench run of `3cc9ac1` |
 | Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent); 14, 96, 101 and 106 of the run before now fail the `victims` case | met | mutants run of `3cc9ac1` |
 | Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | synthesized netlist: all 12 runs from 4 starts, BIST included; final netlist not yet built (1.0: 24 of 24 items) | open | run 022; run 019 |
-| Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis (1.0: 173,448; 183,692 final) | met at synthesis | run 022 |
-| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis (1.0: 23,929 um2 final) | over the plan | run 022 |
+| Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 193,681 placed in run 023 (1.0: 173,448; 183,692 final) | met | run 022; run 023 |
+| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,913 um2 final in run 023 (1.0: 23,929 um2 final) | over the plan | run 022; run 023 |
 | Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 56.7% placed | met | run 022 |
-| Setup, extracted, OCV, uncertainty | 0 | flow estimate at global route +20.1 ps (stage margin met); 1.0 sign-off: func +6.2 ps SS, +215.1 ps TT, +257.2 ps FF, shift +5,069.8 ps SS | open | run 022; run 019 |
-| Hold, extracted | 0 | clock tree stage +15.8 ps SS, +12.9 ps FF; 1.0 sign-off +6.2 ps SS, +10.2 ps TT, +5.1 ps FF | open | run 022; run 019 |
-| Slew, capacitance, port buffers | clean | 1.0: 0 pins over at SS, TT and FF | open | run 019 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | 1.0: `core_clk` 67.7 ps SS, 59.8 ps TT, 69.1 ps FF; `cfg_clk` 32.3, 25.6, 22.9 ps | open | run 019 |
+| Setup, extracted, OCV, uncertainty | 0 | run 023 sign-off `slack` (partial run): func +17.7 ps SS, +183.2 ps TT, +230.8 ps FF; 1.0: +6.2 ps SS | met in run 023, not signed off | run 023; run 019 |
+| Hold, extracted | 0 | run 023 sign-off `slack` (partial run): +5.1 ps SS, +9.1 ps TT, +3.0 ps FF in both modes; 1.0: +6.2, +10.2, +5.1 ps | met in run 023, not signed off | run 023; run 019 |
+| Slew, capacitance, port buffers | clean | run 023 sign-off `electrical` 13 of 13 items | met in run 023, not signed off | run 023 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | run 023 after the route stage's ECO (its own extraction): `core_clk` 87.2 ps SS, 81.9 ps FF; 1.0: `core_clk` 67.7 ps SS, 59.8 ps TT, 69.1 ps FF; `cfg_clk` 32.3, 25.6, 22.9 ps | missed in run 023, fix in `fa4b015` not yet routed | run 023; run 019 |
 | Port skew (sign-off) | 50 ps | 1.0: `core_clk` 30.6 ps SS | open | run 019 |
 | Clock slew (sign-off) | 60 ps at TT | 1.0: 34.7 ps | open | run 019 |
-| SLVT share of cells (own check) | at most 28% | 1.0: 18.70% of 183,692 | open | run 019 |
+| SLVT share of cells (own check) | at most 28% | 18.35% of 193,681 (1.0: 18.70%) | met in run 023 | run 023 |
 | Power, `virus` run, typical | reported | 1.0: 98.06 mW; the run is now 9,016 cycles (1.0: 13,178) | open | run 019 |
 | Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.0: 1.288% VDD, 1.182% VSS | open | run 019 |
 | IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.0: 1.288% VDD, 0 of 4,704 clock cells over | open | run 019 |
 | Idle standard-cell power (own check) | at most 15% of full load | 1.0: 5.96% (full load now the fisheye window frame) | open | run 019 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 1.0: 40 of 40 | open | run 019 |
-| Four-state run after reset (own check) | every output known | 1.0: 12 of 12 | open | run 019 |
-| Routing, DRC, LVS, antennas | clean | 1.0: routing 0 violations; DRC 0 judged violations; LVS 0 shorts, 0 opens; global route of the repaired RTL without overflow | open | run 019; run 022 |
-| Equivalence, final against synthesized | proved | 1.0: 6 of 6 items | open | run 019 |
-| Final netlist against the RTL (`rtl`) | proved | 1.0: 7 of 7 items | open | run 019 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 on the final netlist | met in run 023 | run 023 |
+| Four-state run after reset (own check) | every output known | 12 of 12 on the final netlist | met in run 023 | run 023 |
+| Routing, DRC, LVS, antennas | clean | run 023 sign-off: routing 6 of 6 items (0 router violations), DRC 0 judged violations, LVS 7 of 7 items; antennas N/A (the kit has no rules) | met in run 023, not signed off | run 023 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met in run 023, not signed off | run 023 |
+| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items | met in run 023, not signed off | run 023 |
 
 "Open" means not yet measured on the repaired RTL: release 1.0 met each of
 these targets, and the next full run must meet them again.
