@@ -15,7 +15,7 @@ built the same final database and gave the same figures. The RTL described
 here differs from that release in its frame completion, in mesh accesses
 during a core reset, in the widest stripes and in the tag unit's victim
 rule. Its first layout (run 023) missed the block's 80 ps of clock skew
-(87.2 ps on ``core_clk`` at SS after the route stage's ECO) and was not
+(87.3 ps on ``core_clk`` at SS) and was not
 signed off, so no figure below describes it yet.
 
 Clocks

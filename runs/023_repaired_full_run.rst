@@ -137,18 +137,33 @@ The worst setup path is the tag unit's demand victim register
 The own checks that read only the final netlist and database passed:
 floorplan (54.54% at the floorplan, 59.0% placed), SLVT share (18.35% of
 193,681 cells, limit 28%), scan shift (40 of 40, 16 chains) and the
-four-state run (12 of 12).
+four-state run (12 of 12). The own skew check on the sign-off parasitics
+failed:
+
+======  =====================  =====================
+Corner  ``core_clk`` (ps)      ``cfg_clk`` (ps)
+======  =====================  =====================
+SS      87.3 (fail)            26.6
+TT      77.8                   26.7
+FF      81.3 (fail)            27.9
+======  =====================  =====================
+
+The latest ``core_clk`` pin is tile bank 3's clock at every corner.
+
+``gatesim`` had passed 48 of 48 runs on the synthesized netlist and 46 of
+48 on the final one when the session ended, BIST from all four starts
+among them. The two ``fisheye`` runs on the final netlist were still
+running.
 
 Not run
 -------
 
 The session ended before these had finished, so they give no figure: the
 sign-off checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``power``, ``ir`` and ``gatesim`` (with BIST on the final netlist), the
+``power`` and ``ir``, two ``gatesim`` runs (above), the
 ``record`` check and the renewal of ``runs/signoff.csv``, the project
 checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on
 this build (their figures come from CI and bench runs of the same RTL),
-the own checks of skew, drop at the clock cells and idle power, and the
-IR maps. The clock skew figure above is the ECO's own, on its own
-extraction. ``runs/pictures/final_023.png`` is the routed layout, drawn by
+the own checks of the drop at the clock cells and of idle power, and the
+IR maps. ``runs/pictures/final_023.png`` is the routed layout, drawn by
 ``scripts/layout_picture.tcl`` as ``make picture-final`` runs it.
