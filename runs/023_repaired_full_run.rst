@@ -107,14 +107,16 @@ buffers, 11 cells and 275 nets.
 Sign-off, partial runs
 ----------------------
 
-Every check that ended passed:
+Every check that ended passed but ``clocks``:
 
 =========================================================  ==========================
 Checks (``signoff run --only``)                            Result
 =========================================================  ==========================
 placement, macros, grid, routing, drc, lvs                 pass (antenna N/A)
 size, equiv, rtl, structure, crossings                     pass (frozen N/A)
-parasitics, corners, slack, electrical                     pass
+parasitics, corners, slack, electrical, sdc, constrained,  pass
+exceptions
+clocks                                                     fail, 14 of 16 items
 =========================================================  ==========================
 
 From those runs: 193,681 placed cells (176,768 at synthesis), 24,913.1 um2
@@ -132,7 +134,19 @@ FF      +230.8 ps      +3.0 ps
 
 Hold in the shift mode reads the same figures at each corner.
 The worst setup path is the tag unit's demand victim register
-(``u_tile_cache/u_tag/victim_demand_slot[0]``).
+(``u_tile_cache/u_tag/victim_demand_slot[0]``). The ``clocks`` check
+failed on port skew, the spread of the clock arrival at the registers of
+a clock's ports around their mean::
+
+    fail port_skew/func/TT/core_clk: 0.051554 ns (at most 0.05),
+         u_tile_cache/u_fill/beat_pixels[116]$_DFF_P_/CLK at 0.3945, mean 0.343;
+         8 of 254 port registers over
+    fail port_skew/func/FF/core_clk: 0.056696 ns (at most 0.05), ...
+         21 of 254 port registers over
+
+The late registers are the fill engine's read-data registers, which the
+tile cache's tree clocks. Whether the tree fix of ``fa4b015`` also mends
+this miss was not checked.
 
 The own checks that read only the final netlist and database passed:
 floorplan (54.54% at the floorplan, 59.0% placed), SLVT share (18.35% of
@@ -150,17 +164,16 @@ FF      81.3 (fail)            27.9
 
 The latest ``core_clk`` pin is tile bank 3's clock at every corner.
 
-``gatesim`` had passed 48 of 48 runs on the synthesized netlist and 46 of
-48 on the final one when the session ended, BIST from all four starts
-among them. The two ``fisheye`` runs on the final netlist were still
-running.
+Every run log of ``gatesim`` passed (48 of 48 on the synthesized netlist
+and 48 of 48 on the final one, BIST from all four starts), but the check
+had not written its report when the session ended.
 
 Not run
 -------
 
 The session ended before these had finished, so they give no figure: the
 sign-off checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``power`` and ``ir``, two ``gatesim`` runs (above), the
+``power`` and ``ir``, the report of ``gatesim`` (above), the
 ``record`` check and the renewal of ``runs/signoff.csv``, the project
 checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on
 this build (their figures come from CI and bench runs of the same RTL),

@@ -225,7 +225,7 @@ dash means that the run did not reach the stage that gives the figure.
      - 21,759 (synthesis)
    * - 023_repaired_full_run
      - 27d60d7 (clone of 83ae730)
-     - clean make signoff to the final database; sign-off as partial runs; own skew check missed (87.3 ps at SS after the ECO)
+     - clean make signoff to the final database; sign-off as partial runs; own skew check missed (core_clk 87.3 ps at SS), sign-off port skew missed (56.7 ps at FF)
      - +17.7 (ECO extraction, SS)
      - 0
      - +3.0 (ECO extraction)
