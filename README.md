@@ -221,7 +221,9 @@ clone of commit `ebd4907`, with an empty HOME, `.ci/run` passed all four
 steps in 39 minutes (`ci: 4 passed, 0 failed`): the floorplan check read
 54.54% at the floorplan (53.0% to 55.0% allowed) and global placement
 +8.5 ps, the early sign-off passed 5 of 5 checks and the four-state run 12
-of 12. Later commits change only documents, run records and this README.
+of 12. Later commits add the bench's `victims` case, the clock tree fix of
+`fa4b015` (a stage after those that CI runs) and documents, and CI has
+not run on them yet.
 
 ## Flow and sign-off
 
