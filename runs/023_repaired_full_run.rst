@@ -145,8 +145,15 @@ a clock's ports around their mean::
          21 of 254 port registers over
 
 The late registers are the fill engine's read-data registers, which the
-tile cache's tree clocks. Whether the tree fix of ``fa4b015`` also mends
-this miss was not checked.
+tile cache's tree clocks. A probe of the final database with sign-off's FF
+parasitics read them 56.9 ps after the mean and traced their clock path:
+their leaf buffer ``clkbuf_leaf_451_cache_clk`` hung below
+``macro_clkbuf_10``, tile bank 6's macro clock buffer, whose stage took
+58.2 ps. The far-leaf step had moved it there, as it had the macro clock
+buffers behind the skew miss below. In the clock tree stage of ``fa4b015``
+(the trial database) that leaf hangs on the inner tree net
+``clkbuf_6_47_0_cache_clk``, and on the placement estimate every port
+register lies within 29.2 ps of the mean at SS and 19.9 ps at FF.
 
 The own checks that read only the final netlist and database passed:
 floorplan (54.54% at the floorplan, 59.0% placed), SLVT share (18.35% of
@@ -164,16 +171,15 @@ FF      81.3 (fail)            27.9
 
 The latest ``core_clk`` pin is tile bank 3's clock at every corner.
 
-Every run log of ``gatesim`` passed (48 of 48 on the synthesized netlist
-and 48 of 48 on the final one, BIST from all four starts), but the check
-had not written its report when the session ended.
+``gatesim`` passed 24 of 24 items in its partial run (1,907 s): 48 of 48
+runs on the synthesized netlist and 48 of 48 on the final one, BIST from
+all four starts.
 
 Not run
 -------
 
 The session ended before these had finished, so they give no figure: the
-sign-off checks ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``power`` and ``ir``, the report of ``gatesim`` (above), the
+sign-off checks ``power`` and ``ir``, the
 ``record`` check and the renewal of ``runs/signoff.csv``, the project
 checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on
 this build (their figures come from CI and bench runs of the same RTL),

@@ -64,7 +64,9 @@ from 183.5 to 115.1 ps and the hold buffers from 11,180 to 9,301 (a trial
 on run 023's placement).
 On run 023's final data, run as partial runs, sign-off's `clocks` check
 failed on port skew (`core_clk` 51.6 ps at TT and 56.7 ps at FF against
-50), and the other checks that ended passed (setup +17.7 ps and hold +3.0
+50), because the same step had hung the leaf buffer of the fill engine's
+read-data registers below bank 6's macro clock buffer, and the other checks
+that ended passed (setup +17.7 ps and hold +3.0
 ps at their worst corners, routing, DRC, LVS, equivalence and `rtl`). No
 whole sign-off run of it exists.
 
@@ -119,7 +121,7 @@ be measured again on the repaired RTL.
 | Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation; with the `victims` case 16 of 16 (bench run of `3cc9ac1`, one core) | met | CI run of `ebd4907`; bench run of `3cc9ac1` |
 | Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent); 14, 96, 101 and 106 of the run before now fail the `victims` case | met | mutants run of `3cc9ac1` |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | run 023 (its partial run had not reported when the session ended): every run log passes, 48 of 48 on the synthesized and 48 of 48 on the final netlist, BIST from all 4 starts (1.0: 24 of 24 items) | open until the check reports | run 023; run 019 |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | run 023 (partial run): 24 of 24 items, 48 of 48 runs on the synthesized and 48 of 48 on the final netlist, BIST from all 4 starts (1.0: 24 of 24 items) | met in run 023, not signed off | run 023; run 019 |
 | Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 193,681 placed in run 023 (1.0: 173,448; 183,692 final) | met | run 022; run 023 |
 | Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,913 um2 final in run 023 (1.0: 23,929 um2 final) | over the plan | run 022; run 023 |
 | Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 56.7% placed | met | run 022 |
@@ -127,7 +129,7 @@ be measured again on the repaired RTL.
 | Hold, extracted | 0 | run 023 sign-off `slack` (partial run): +5.1 ps SS, +9.1 ps TT, +3.0 ps FF in both modes; 1.0: +6.2, +10.2, +5.1 ps | met in run 023, not signed off | run 023; run 019 |
 | Slew, capacitance, port buffers | clean | run 023 sign-off `electrical` 13 of 13 items | met in run 023, not signed off | run 023 |
 | Clock skew, every register and macro clock pin (own check) | at most 80 ps | run 023 on the sign-off parasitics: `core_clk` 87.3 ps SS, 77.8 ps TT, 81.3 ps FF (fails at SS and FF); `cfg_clk` 26.6, 26.7, 27.9 ps; 1.0: `core_clk` 67.7, 59.8, 69.1 ps | missed in run 023, fix in `fa4b015` not yet routed | run 023; run 019 |
-| Port skew (sign-off) | 50 ps | run 023 sign-off `clocks` 14 of 16: `core_clk` 51.6 ps at TT and 56.7 ps at FF (fails; `u_tile_cache/u_fill/beat_pixels` registers late); 1.0: 30.6 ps SS | missed in run 023 | run 023; run 019 |
+| Port skew (sign-off) | 50 ps | run 023 sign-off `clocks` 14 of 16: `core_clk` 51.6 ps at TT and 56.7 ps at FF (fails; `u_tile_cache/u_fill/beat_pixels` registers late, their leaf buffer hung below a macro clock buffer); 1.0: 30.6 ps SS | missed in run 023 | run 023; run 019 |
 | Clock slew (sign-off) | 60 ps at TT | 1.0: 34.7 ps | open | run 019 |
 | SLVT share of cells (own check) | at most 28% | 18.35% of 193,681 (1.0: 18.70%) | met in run 023 | run 023 |
 | Power, `virus` run, typical | reported | 1.0: 98.06 mW; the run is now 9,016 cycles (1.0: 13,178) | open | run 019 |
