@@ -223,9 +223,10 @@ clone of commit `ebd4907`, with an empty HOME, `.ci/run` passed all four
 steps in 39 minutes (`ci: 4 passed, 0 failed`): the floorplan check read
 54.54% at the floorplan (53.0% to 55.0% allowed) and global placement
 +8.5 ps, the early sign-off passed 5 of 5 checks and the four-state run 12
-of 12. Later commits add the bench's `victims` case, the clock tree fix of
-`fa4b015` (a stage after those that CI runs) and documents, and CI has
-not run on them yet.
+of 12. CI also passed on commit `d89bd0f` (47 minutes), the first CI run
+with the bench's `victims` case and the clock tree fix of `fa4b015` (a
+stage after those that CI runs), so coverage and mutants met their bars
+with that case; the figures of that run were not kept.
 
 ## Flow and sign-off
 
