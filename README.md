@@ -106,8 +106,9 @@ Known weak points, with no failing check:
 
 ## Targets and results
 
-Bench and coverage figures are from the CI run of `ebd4907` (the RTL of
-this commit, the bench without the `victims` case), mutants from the
+Bench figures are from the CI run of `ebd4907` (the RTL of this commit,
+the bench without the `victims` case), coverage from a coverage run of
+`0ac85e3` (`signoff run --only coverage -j 1`), mutants from the
 mutants run of `3cc9ac1` (the bench of this commit), and the flow figures
 to global route from run 022, which run 023 repeated exactly. Layout and
 sign-off figures are release 1.0's, run 019, a clean `make signoff` of
@@ -119,7 +120,7 @@ be measured again on the repaired RTL.
 | Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | CI run of `ebd4907` |
 | Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation); window 2.0000, sheared frame 2.0000 | met | CI run of `ebd4907`; run 022 |
 | Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation; with the `victims` case 16 of 16 (bench run of `3cc9ac1`, one core) | met | CI run of `ebd4907`; bench run of `3cc9ac1` |
-| Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | CI run of `ebd4907` |
+| Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10%, with the `victims` case | met | coverage run of `0ac85e3` (one core) |
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent); 14, 96, 101 and 106 of the run before now fail the `victims` case | met | mutants run of `3cc9ac1` |
 | Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | run 023 (partial run): 24 of 24 items, 48 of 48 runs on the synthesized and 48 of 48 on the final netlist, BIST from all 4 starts (1.0: 24 of 24 items) | met in run 023, not signed off | run 023; run 019 |
 | Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 193,681 placed in run 023 (1.0: 173,448; 183,692 final) | met | run 022; run 023 |
