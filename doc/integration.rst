@@ -8,15 +8,11 @@ slave. The SoC carries two blocks, and each serves four cameras. The ports and
 registers are specified in the interface description, and these notes cover
 what the chip around the block must provide.
 
-The layout, timing and power figures in these notes come from run 019, the
-clean ``make signoff`` of release 1.0 (commit ``a24dd9d``). The release run
-(run 021), a clean ``make signoff`` of ``a24dd9d`` with the release bars,
-built the same final database and gave the same figures. The RTL described
-here differs from that release in its frame completion, in mesh accesses
-during a core reset, in the widest stripes and in the tag unit's victim
-rule. Its first layout (run 023) missed the block's 80 ps of clock skew
-(87.3 ps on ``core_clk`` at SS) and was not
-signed off, so no figure below describes it yet.
+The layout, timing and power figures in these notes come from run 024, the
+clean ``make signoff`` of commit ``d89bd0f``, which gave SIGNOFF PASS. The
+RTL described here differs from release 1.0 in its frame completion, in
+mesh accesses during a core reset, in the widest stripes and in the tag
+unit's victim rule.
 
 Clocks
 ------
@@ -42,44 +38,43 @@ The block's trees add the insertion delays below. Earliest and latest are
 the minimum and maximum clock tree path arcs of the timing model of each
 corner (rise and fall). The skew is our own check over every register and
 macro clock pin, from the extracted final database with the block's
-derates. All figures are from run 019.
+derates. All figures are from run 024.
 
 ============  ======  ==============  ==============  ============
 Clock         Corner  Earliest (ps)   Latest (ps)     Skew (ps)
 ============  ======  ==============  ==============  ============
-``core_clk``  SS      390 to 409      467 to 501      67.7
-``core_clk``  TT      290 to 303      356 to 391      59.8
-``core_clk``  FF      233 to 243      306 to 331      69.1
-``cfg_clk``   SS      457 to 518      498 to 563      32.3
-``cfg_clk``   TT      343 to 369      375 to 403      25.6
-``cfg_clk``   FF      277 to 288      304 to 317      22.9
+``core_clk``  SS      385 to 407      466 to 503      67.6
+``core_clk``  TT      291 to 305      363 to 383      62.5
+``core_clk``  FF      236 to 243      305 to 321      66.0
+``cfg_clk``   SS      422 to 485      454 to 509      25.9
+``cfg_clk``   TT      312 to 339      342 to 365      26.2
+``cfg_clk``   FF      248 to 256      277 to 288      27.6
 ============  ======  ==============  ==============  ============
 
 The specification allows 80 ps of skew per clock, which both clocks meet
-at every corner. Sign-off's port skew check read 30.6 ps on ``core_clk`` at
-SS, against its limit of 50 ps, and its clock slew check 34.7 ps at TT
-against 60 ps (run 019).
+at every corner. Sign-off's port skew check read 35.1 ps on ``core_clk`` at
+its worst corner, against its limit of 50 ps, and its clock slew check 37.0
+ps at TT against 60 ps (run 024).
 
 The chip analysis takes these delays from the timing models. An arc there
 is the tree's own delay from the pin, with an ideal edge at the pin and no
 derate. Our own check reads later latencies for ``core_clk`` at SS in run
-019, 432.4 ps at the earliest sink with the early derate and 559.7 ps at
+024, 403.0 ps at the earliest sink with the early derate and 530.9 ps at
 the latest with the late derate, for two reasons:
 
 - The block's SDC drives each clock pin from a ``BUFx2_ASAP7_75t_R``, as it
   drives every input. The ``core_clk`` pin's net runs from the south edge
-  to the two root buffers near the die centre and carries 16.9 fF, so that
-  cell adds 50 to 70 ps at SS. The ``cfg_clk`` net carries 3.3 fF, and its
-  cell adds 15 to 21 ps.
+  to the two root buffers near the die centre and carried 16.9 fF in run
+  019, so that cell added 50 to 70 ps at SS. The ``cfg_clk`` net carried
+  3.3 fF, and its cell added 15 to 21 ps.
 - The check applies the 5% derate for on-chip variation, early and late.
 
 With the driving cell left out and the derate divided out, the check's
-latencies equal the model's arcs at SS within 0.1 ps: ``core_clk`` 389.7
-to 466.5 ps rising and 408.4 to 501.3 ps falling, ``cfg_clk`` 456.8 to
-497.8 ps rising. We compared them in single-corner sessions on run 019's
-final database with its sign-off parasitics, once with the block's SDC and
-once with the SDC that the model is written from. TT and FF were not
-compared. The chip's own driver and derates take the place of ours, so
+latencies equalled the model's arcs at SS within 0.1 ps on release 1.0's
+final database (run 019, single-corner sessions with its sign-off
+parasitics, once with the block's SDC and once with the SDC that the model
+is written from). That comparison was not repeated on run 024, and TT and
+FF were never compared. The chip's own driver and derates take the place of ours, so
 the model's arcs are the figures to balance against.
 
 Resets
@@ -100,8 +95,8 @@ The functional SDC bounds each reset pin's path to its synchronizer to 1 ns,
 without clock latency, and sets no hold check on it. The shift mode times
 the reset pins against the shift clock. Run 011 missed hold there by 46.9
 ps at SS into the first synchronizer stages; the flow repairs it since, and
-in run 019 hold in the shift mode is met on every path (+6.2 ps at SS,
-+5.1 ps at FF).
+in run 024 hold in the shift mode is met on every path (+8.1 ps at SS,
++5.0 ps at FF).
 
 The NoC bridge on the AXI4 read port must be reset with ``core_rst_n``. A core
 reset abandons every outstanding read, and data of a burst issued before the
@@ -154,7 +149,7 @@ Pins
 ----
 
 The outline is 331.29 x 220.86 um. Every signal pin is a 0.4 um deep shape
-on the edge of its interface, as the abstract of run 019 has them.
+on the edge of its interface, as the abstract of run 024 has them.
 
 =====  ============================================  ======  ==========
 Edge   Pins                                          Count   Layers
@@ -190,16 +185,16 @@ Each budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. The AXI4-Lite port is timed against ``cfg_clk`` at the
 block pins, so the chip must time its side against the same divided clock.
 
-The block is signed off (run 019, SIGNOFF PASS). Its timing is met in
+The block is signed off (run 024, SIGNOFF PASS). Its timing is met in
 both modes (extracted, with OCV):
 
 ==========================  ============================================
 Check                       Result
 ==========================  ============================================
-setup, functional mode      +6.2 ps at SS, +215.1 ps at TT, +257.2 ps
+setup, functional mode      +7.1 ps at SS, +160.6 ps at TT, +212.7 ps
                             at FF
-hold, both modes            +6.2 ps at SS, +10.2 ps at TT, +5.1 ps at FF
-clock slew at TT            34.7 ps against 60 ps, no clock pin over
+hold, both modes            +8.1 ps at SS, +12.1 ps at TT, +5.0 ps at FF
+clock slew at TT            37.0 ps against 60 ps, no clock pin over
 ==========================  ============================================
 
 Power and IR drop
@@ -228,40 +223,41 @@ them. The block's share is 3% on VDD and on VSS at 1.25 times its power-virus
 power, from the bumps to every cell, and 2% at its clock buffers and clock
 gates. A static drop is linear in the current, so the figures at 1.25 times
 are the sign-off figures at the workload's power times 1.25. The block uses
-this much of its share (run 019):
+this much of its share (run 024):
 
 =====  ===============  ===============  ====================  =============
 Net    Worst cell at    Worst cell at    Worst clock cell at   Clock cells
        workload power   1.25 times       1.25 times            over 2%
 =====  ===============  ===============  ====================  =============
-VDD    9.02 mV (1.29%)  11.3 mV (1.61%)  11.3 mV (1.61%)       0 of 4,704
-VSS    8.27 mV (1.18%)  10.3 mV (1.48%)  10.3 mV (1.48%)       0 of 4,704
+VDD    9.85 mV (1.41%)  12.3 mV (1.76%)  12.3 mV (1.76%)       0 of 5,042
+VSS    7.90 mV (1.13%)  9.87 mV (1.41%)  9.87 mV (1.41%)       0 of 5,042
 =====  ===============  ===============  ====================  =============
 
 The block therefore stays within its 3% on both nets and within its 2% at
-the clock cells. The worst cell of both nets lies beside mesh bank 2, a
-clock buffer of the mesh tree (``clkbuf_3_4_0_mesh_clk``). The four clock
-gates in the gate group at the die centre see at most 0.40% (VDD) and
-0.57% (VSS) at 1.25 times. The chip must keep its own drop, from the supply to the bumps, within
+the clock cells. The worst cell of both nets is a clock buffer of the mesh
+tree beside the mesh banks in the south-west (``clkbuf_1_1_0_mesh_clk``).
+The four clock gates in the gate group at the die centre see at most 0.51%
+(VDD) and 0.69% (VSS) at 1.25 times. The chip must keep its own drop, from the supply to the bumps, within
 its total budget less the block's figures. The maps are listed under
 "Hand-off views".
 
 ============  ==========  ========================================
 Workload      Power       Content
 ============  ==========  ========================================
-``virus``     98.06 mW    macros 48.06 (assumed), clock 21.83,
-                          sequential 21.88, combinational 6.30;
-                          leakage 0.49 of the total
-``fisheye``   49.13 mW    standard cells only
-idle          2.93 mW     standard cells only, 5.96% of
+``virus``     101.35 mW   macros 48.09 (assumed), clock 22.37,
+                          sequential 22.11, combinational 8.77;
+                          leakage 0.51 of the total
+``fisheye``   63.98 mW    standard cells only, first frame
+idle          2.78 mW     standard cells only, 4.34% of
                           ``fisheye``
 ============  ==========  ========================================
 
-The figures are from run 019, at the typical corner (0.7 V) on the
+The figures are from run 024, at the typical corner (0.7 V) on the
 extracted final netlist; the ``virus`` groups are the sign-off power
 run's own groups (macro, clock, sequential and combinational, each with
 its leakage), and ``fisheye`` and idle come from the project's idle-power
-check in the same run. The virus run keeps all eight tile banks busy every
+check in the same run, whose full load is the first frame of the
+``fisheye`` run (the 128 x 96 window at the rated rate). The virus run keeps all eight tile banks busy every
 cycle with random pixels and continuous fills. The ``fisheye`` and idle
 figures leave the SRAMs out, because the SRAMs have no power model.
 
@@ -286,9 +282,9 @@ Pin                     Use
 ======================  ===================================================
 
 Each chain holds flip-flops of one clock domain only. Chains 0 to 14 hold
-the ``core_clk`` flip-flops, 1,230 or 1,231 each, and chain 15 holds the
-760 ``cfg_clk`` flip-flops (run 019). The longest chain sets the shift
-time, about 12.3 us a load at 100 MHz. Shift runs on both clock pins.
+the ``core_clk`` flip-flops, 1,261 or 1,262 each, and chain 15 holds the
+760 ``cfg_clk`` flip-flops (run 024). The longest chain sets the shift
+time, about 12.6 us a load at 100 MHz. Shift runs on both clock pins.
 In test mode the memory test is started and observed by the scan patterns.
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0, and
 ``scan_out`` is then low.
@@ -327,7 +323,7 @@ final database and GDS, reads each of them back, and checks them as the
 receiving team would (``flow/check_views.tcl`` and
 ``scripts/check_handoff.py``). ``make ir-maps`` writes the IR maps into
 ``build/views/ir`` from the tables of the last whole sign-off run. The
-counts in the table are those of run 019.
+counts in the table are those of run 024.
 
 ==============================  ==============  ===================================================
 File                            Corner or mode  Holds, and leaves out
@@ -336,9 +332,9 @@ File                            Corner or mode  Holds, and leaves out
 ``aachen_ldc.lef``              all             outline, 430 signal pins, VDD and VSS on M9,
                                                 obstructions on M1 to M9 and the threshold-voltage
                                                 implant layers; no antenna data
-``aachen_ldc.v``                all             flat netlist of 183,704 instances with the 12
+``aachen_ldc.v``                all             flat netlist of 191,780 instances with the 12
                                                 SRAMs; no fillers, taps or decaps, no supply ports
-``aachen_ldc_slow.spef``,       SS, FF, TT      extracted parasitics of 183,799 nets with
+``aachen_ldc_slow.spef``,       SS, FF, TT      extracted parasitics of 191,857 nets with
 ``aachen_ldc_fast.spef``,                       coupling capacitance (below 0.1 fF grounded)
 ``aachen_ldc_typical.spef``
 ``aachen_ldc_func.sdc``         functional      clocks, uncertainty, port budgets, driving cells
@@ -369,13 +365,13 @@ File                            Corner or mode  Holds, and leaves out
                                                 drop in the clock-gate region
 ==============================  ==============  ===================================================
 
-The pictures of run 019 at the workload's power are ``runs/pictures/ir_vdd.png``
+The pictures of run 024 at the workload's power are ``runs/pictures/ir_vdd.png``
 and ``runs/pictures/ir_vss.png``, drawn by ``scripts/ir_maps.py``.
 
 The abstract covers every layer from M1 to M9 over the whole outline and
 leaves only the pin shapes open. The signal pins lie on M4 to M7 at the
 edges, and VDD and VSS are pins on the M9 straps, where every bump of run
-019's grid lands on a strap of its own net.
+024's grid lands on a strap of its own net.
 
 ASAP7 has a single set of extraction rules, so the three SPEF files hold the
 same parasitics. Each corner still gets a file of its own, written in a

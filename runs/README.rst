@@ -232,3 +232,12 @@ dash means that the run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 24,913 (final)
+   * - 024_repaired_signoff
+     - 27d60d7 (clone of d89bd0f)
+     - clean make signoff with the clock tree fix of fa4b015; SIGNOFF PASS, every own check passed
+     - +7.1 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing 0, drc 0
+     - 24,774 (final)

@@ -10,13 +10,12 @@ on a 64-bit AXI4-Stream. Firmware loads the mesh and the frame parameters over
 AXI4-Lite. The block is one flat level, `aachen_ldc`, with twelve
 `fakeram_256x128` macros: eight tile banks and four mesh banks.
 
-![Placed design](runs/pictures/detail_place.png)
+![Routed design](runs/pictures/final_024.png)
 
-The picture is the detail-placed database of the repaired RTL (run 022):
-tile banks along the north edge, mesh banks in the south-west, pins by edge.
-`make picture` draws it with `scripts/layout_picture.tcl`. Release 1.0's
-routed layout (run 019) is `runs/pictures/final_019.png`, drawn by `make
-picture-final`.
+The picture is the routed final database of run 024: tile banks along the
+north edge, mesh banks in the south-west, pins by edge. It was drawn by
+`scripts/layout_picture.tcl` as `make picture-final` runs it, and `make
+picture` draws the detail-placed database.
 
 The output is sent in vertical stripes of `STRIPE_WIDTH` pixels, each stripe
 in raster order. This is a deviation from plain raster order: the rated 1.6
@@ -26,11 +25,17 @@ as the frame gives plain raster order at a lower rate (specification, section
 
 ## Status
 
-The design at this commit is **not signed off**. Release 1.0 (tag `v1.0`,
-commit `a24dd9d`) was signed off by run 019 and its release run 021
-(runs/021_release_clean_run.rst), and stays reproducible from its tag. The
-RTL has since been repaired for four defects of release 1.0 on legal input,
-each with a bench check that fails on 1.0 and passes now:
+The design at this commit is **signed off**. Run 024, a clean `make signoff
+SIGNOFF_ARGS=--record` of commit `d89bd0f`, gave SIGNOFF PASS (28 checks
+passed, the rest not applicable) and every own check passed, BIST
+included in the bench runs on the final netlist
+(runs/024_repaired_signoff.rst). Later commits change only documents, the
+run records and `signoff/pending`, so the figures below are those of
+`d89bd0f`. Release 1.0 (tag `v1.0`, commit `a24dd9d`) stays reproducible
+from its tag; its sign-off was run 019.
+
+Since release 1.0 the RTL has been repaired for four defects on legal
+input, each with a bench check that fails on 1.0 and passes now:
 
 - a queued frame never started after a frame whose lookahead was still at
   work (narrow stripes): the lookahead now stops with the frame's last pair,
@@ -45,49 +50,22 @@ each with a bench check that fails on 1.0 and passes now:
 - a mesh access during a core reset held the register port until the reset
   ended: it now gets SLVERR at once and has no effect.
 
-The sustained rate is now measured as the lowest of three full-height
-128-pixel stripes of the reference frame (edges and middle), not on a
-96-line window, and the floorplan check fails when the starting utilization
-leaves 54% by more than one point (specification, section "Die size").
-
-The repaired RTL passes the bench, coverage and mutants (the CI run of
-`ebd4907`, section "Test command"; mutants with the `victims` case from
-the run of `3cc9ac1`). Run 023, a clean `make signoff` of `83ae730`
-(runs/023_repaired_full_run.rst), routed it, but the clock tree missed
-the specification's 80 ps of skew: the own skew check read 87.3 ps on
-`core_clk` at SS and 81.3 ps at FF on the sign-off parasitics, with tile
-bank 3's clock pin the latest. The clock tree stage had hung the clock
-buffers of tile banks 3 and 7 on bank 6's macro clock net, one stage below
-the registers around them. Since `fa4b015` that step takes only inner tree
-nets, which at the clock tree stage cut the `core_clk` sink spread at SS
-from 183.5 to 115.1 ps and the hold buffers from 11,180 to 9,301 (a trial
-on run 023's placement).
-On run 023's final data, run as partial runs, sign-off's `clocks` check
-failed on port skew (`core_clk` 51.6 ps at TT and 56.7 ps at FF against
-50), because the same step had hung the leaf buffer of the fill engine's
-read-data registers below bank 6's macro clock buffer, and the other checks
-that ended passed (setup +17.7 ps and hold +3.0
-ps at their worst corners, routing, DRC, LVS, equivalence and `rtl`). No
-whole sign-off run of it exists.
-
-The next work is one clean `make signoff` of the current commit, with
-SIGNOFF PASS, every own check and BIST on its final netlist. Until then
-the layout, timing, power and IR figures below are release 1.0's (run 019)
-unless marked as run 023's.
+The sustained rate is measured as the lowest of three full-height 128-pixel
+stripes of the reference frame (edges and middle), and the floorplan check
+fails when the starting utilization leaves 54% by more than one point
+(specification, section "Die size").
 
 Known weak points, with no failing check:
 
-- Standard-cell area: 21,759 um2 at synthesis (23,929 um2 final for
-  release 1.0), about twice the plan's 12,000 um2 (a planning figure, not a
-  sign-off limit).
-- Release 1.0's margins were thin (setup +6.2 ps at SS, hold +5.1 ps at
-  FF). With the clock tree fix of `fa4b015` the repaired RTL still needs
-  9,301 hold buffers at the clock tree stage against 7,973, and its
-  global-route wire is 7% above release 1.0's. Neither was traced further.
+- Standard-cell area: 21,759 um2 at synthesis and 24,774 um2 final, about
+  twice the plan's 12,000 um2 (a planning figure, not a sign-off limit).
+- The margins are thin: setup +7.1 ps at SS (the tag unit's demand victim
+  register) and hold +5.0 ps at FF. The repaired RTL needs 9,301 hold
+  buffers at the clock tree stage against release 1.0's 7,973, and its
+  routed wire is 8% above release 1.0's. Neither was traced further.
 - Power and IR drop rest on an assumed SRAM power, and SRAM timing on a
   typical-only view with a 10% derate (integration notes, section
-  "Estimates and known limits"). The `virus` run is now a third shorter, so
-  its power will change.
+  "Estimates and known limits").
 - A core reset in the cycle in which the core takes a command or completes
   a frame is reported by the `cfg_clk` phase (interface, section "Resets").
 - The tag unit's drop of a waiting probe after the frame's last pair is not
@@ -98,53 +76,44 @@ Known weak points, with no failing check:
   mutants, assumes that fewer pairs wait between the raster and the tag
   stage than half a stripe line holds. The specification gives no such
   bound (test cases, section "Fetch once").
-- The idle-power check now takes its full load from the fisheye run's first
-  frame (`+frames=1`), because the run is about 450,000 cycles long. It has
-  not yet run at gate level on this RTL.
-- Release 1.0's `rtl` check proved 20,271 of 20,305 registers' next states;
-  34 compare points rest on 64 random runs, not on a proof.
+- The idle-power check takes its full load from the fisheye run's first
+  frame (`+frames=1`), because the whole run is about 450,000 cycles long.
+- Sign-off's `rtl` check proves all but 34 of 62,064 compare points; those
+  34 rest on 20,000 random cycles, not on a proof.
 
 ## Targets and results
 
-Bench figures are from the CI run of `ebd4907` (the RTL of this commit,
-the bench without the `victims` case), coverage from a coverage run of
-`0ac85e3` (`signoff run --only coverage -j 1`), mutants from the
-mutants run of `3cc9ac1` (the bench of this commit), and the flow figures
-to global route from run 022, which run 023 repeated exactly. Layout and
-sign-off figures are release 1.0's, run 019, a clean `make signoff` of
-`93b1866`, repeated by the release run 021; they are marked "1.0" and must
-be measured again on the repaired RTL.
+Every figure is from run 024 (`d89bd0f`), the signed-off run, unless the
+row names another run. Release 1.0's figures (run 019) are given as "1.0"
+where they help the comparison.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | CI run of `ebd4907` |
-| Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation); window 2.0000, sheared frame 2.0000 | met | CI run of `ebd4907`; run 022 |
-| Bench runs on the RTL | all pass | 16 of 16 items, 12 runs in 8.4 s of simulation; with the `victims` case 16 of 16 (bench run of `3cc9ac1`, one core) | met | CI run of `ebd4907`; bench run of `3cc9ac1` |
-| Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10%, with the `victims` case | met | coverage run of `0ac85e3` (one core) |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent); 14, 96, 101 and 106 of the run before now fail the `victims` case | met | mutants run of `3cc9ac1` |
-| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | run 023 (partial run): 24 of 24 items, 48 of 48 runs on the synthesized and 48 of 48 on the final netlist, BIST from all 4 starts (1.0: 24 of 24 items) | met in run 023, not signed off | run 023; run 019 |
-| Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 193,681 placed in run 023 (1.0: 173,448; 183,692 final) | met | run 022; run 023 |
-| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,913 um2 final in run 023 (1.0: 23,929 um2 final) | over the plan | run 022; run 023 |
-| Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 56.7% placed | met | run 022 |
-| Setup, extracted, OCV, uncertainty | 0 | run 023 sign-off `slack` (partial run): func +17.7 ps SS, +183.2 ps TT, +230.8 ps FF; 1.0: +6.2 ps SS | met in run 023, not signed off | run 023; run 019 |
-| Hold, extracted | 0 | run 023 sign-off `slack` (partial run): +5.1 ps SS, +9.1 ps TT, +3.0 ps FF in both modes; 1.0: +6.2, +10.2, +5.1 ps | met in run 023, not signed off | run 023; run 019 |
-| Slew, capacitance, port buffers | clean | run 023 sign-off `electrical` 13 of 13 items | met in run 023, not signed off | run 023 |
-| Clock skew, every register and macro clock pin (own check) | at most 80 ps | run 023 on the sign-off parasitics: `core_clk` 87.3 ps SS, 77.8 ps TT, 81.3 ps FF (fails at SS and FF); `cfg_clk` 26.6, 26.7, 27.9 ps; 1.0: `core_clk` 67.7, 59.8, 69.1 ps | missed in run 023, fix in `fa4b015` not yet routed | run 023; run 019 |
-| Port skew (sign-off) | 50 ps | run 023 sign-off `clocks` 14 of 16: `core_clk` 51.6 ps at TT and 56.7 ps at FF (fails; `u_tile_cache/u_fill/beat_pixels` registers late, their leaf buffer hung below a macro clock buffer); 1.0: 30.6 ps SS | missed in run 023 | run 023; run 019 |
-| Clock slew (sign-off) | 60 ps at TT | 1.0: 34.7 ps | open | run 019 |
-| SLVT share of cells (own check) | at most 28% | 18.35% of 193,681 (1.0: 18.70%) | met in run 023 | run 023 |
-| Power, `virus` run, typical | reported | 1.0: 98.06 mW; the run is now 9,016 cycles (1.0: 13,178) | open | run 019 |
-| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.0: 1.288% VDD, 1.182% VSS | open | run 019 |
-| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.0: 1.288% VDD, 0 of 4,704 clock cells over | open | run 019 |
-| Idle standard-cell power (own check) | at most 15% of full load | 1.0: 5.96% (full load now the fisheye window frame) | open | run 019 |
-| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 on the final netlist | met in run 023 | run 023 |
-| Four-state run after reset (own check) | every output known | 12 of 12 on the final netlist | met in run 023 | run 023 |
-| Routing, DRC, LVS, antennas | clean | run 023 sign-off: routing 6 of 6 items (0 router violations), DRC 0 judged violations, LVS 7 of 7 items; antennas N/A (the kit has no rules) | met in run 023, not signed off | run 023 |
-| Equivalence, final against synthesized | proved | 6 of 6 items | met in run 023, not signed off | run 023 |
-| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items | met in run 023, not signed off | run 023 |
-
-"Open" means not yet measured on the repaired RTL: release 1.0 met each of
-these targets, and the next full run must meet them again.
+| Hit throughput (`hits`) | 2.0 pixels per cycle | 2.0000 | met | run 024 |
+| Sustained throughput, reference fisheye mesh (`fisheye`, lowest of three full-height 128-pixel stripes) | at least 1.6 pixels per cycle | 2.0000 on each stripe (1.0: 1.3824); window 2.0000, sheared frame 2.0000; whole 3,840 x 2,160 frame 2.0000 (4,147,200 beats in as many cycles, every beat compared, on a local copy of the bench, 40 s of simulation) | met | run 024; whole frame run 022 |
+| Bench runs on the RTL | all pass | 16 of 16 items | met | run 024 |
+| Coverage (lines, branches) | 90%, 90% | 99.76%, 99.10% | met | run 024 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent, bench description) | met | run 024 |
+| Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items, BIST from all 4 starts on the final netlist | met | run 024 |
+| Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 191,768 placed | met | run 024 |
+| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,774 um2 final (1.0: 23,929 um2) | over the plan | run 024 |
+| Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 58.8% placed (own check), 59.2% final with taps | met | run 024 |
+| Setup, extracted, OCV, uncertainty | 0 | func +7.1 ps SS, +160.6 ps TT, +212.7 ps FF; shift +1,403 ps SS | met | run 024 |
+| Hold, extracted | 0 | func +8.1 ps SS, +12.1 ps TT, +5.4 ps FF; shift +8.1, +12.1, +5.0 ps | met | run 024 |
+| Slew, capacitance, port buffers | clean | `electrical` 13 of 13 items | met | run 024 |
+| Clock skew, every register and macro clock pin (own check) | at most 80 ps | `core_clk` 67.6 ps SS, 62.5 ps TT, 66.0 ps FF; `cfg_clk` 25.9, 26.2, 27.6 ps (sign-off parasitics) | met | run 024 |
+| Port skew (sign-off) | 50 ps | 35.1 ps on `core_clk` at the worst corner | met | run 024 |
+| Clock slew (sign-off) | 60 ps at TT | 37.0 ps | met | run 024 |
+| SLVT share of cells (own check) | at most 28% | 18.52% of 191,768 | met | run 024 |
+| Power, `virus` run, typical | reported | 101.35 mW, an estimate (macros 48.09 assumed, clock 22.37, sequential 22.11, combinational 8.77); 1.0: 98.06 mW on a run a third longer | reported | run 024 |
+| Static IR drop at 1.25 x virus power | 3% (2.4% at the workload's power) | 1.407% VDD (9.85 mV) and 1.129% VSS (7.90 mV) at the workload's power, so 1.76% and 1.41% at 1.25 times (estimates, assumed SRAM power) | met | run 024 |
+| IR drop at clock buffers and gates (own check) | 1.6% at the workload's power | 1.407% VDD and 1.128% VSS at the worst clock cell (`clkbuf_1_1_0_mesh_clk`), 0 of 5,042 clock cells over | met | run 024 |
+| Idle standard-cell power (own check) | at most 15% of full load | 2.775 mW idle, 4.34% of 63.98 mW full load (first frame of the `fisheye` run, gate level, typical, standard cells only) | met | run 024 |
+| Scan shift through all 16 chains (own check) | every chain shifts | 40 of 40 on the final netlist | met | run 024 |
+| Four-state run after reset (own check) | every output known | 12 of 12 on the final netlist | met | run 024 |
+| Routing, DRC, LVS, antennas | clean | routing 6 of 6 items (0 router violations, 1,190,881 um), DRC 0 judged violations, LVS 7 of 7 items; antennas N/A (the kit has no rules) | met | run 024 |
+| Equivalence, final against synthesized | proved | 6 of 6 items | met | run 024 |
+| Final netlist against the RTL (`rtl`) | proved | 7 of 7 items (34 of 62,064 compare points on random cycles) | met | run 024 |
 
 The cell count is three and a half times the plan's first estimate, so the
 planned size is 175,000 cells, from the first full synthesis. The
@@ -240,7 +209,7 @@ The flow runs on fourteen threads, fixed, so that a rerun repeats exactly.
 The route stage ends with an ECO in its own session (`flow/eco_route.tcl`):
 the routed design is extracted, `core_clk` skew is balanced by
 threshold-voltage flavour changes of the tree's buffers at both corners
-(`flow/eco_skew.tcl`, since `862f9bb`; in run 019 from 77.2 to 69.1 ps
+(`flow/eco_skew.tcl`, since `862f9bb`; in run 024 from 77.0 to 67.6 ps
 at the slow corner in two passes), slew, setup and hold are repaired on those parasitics
 with the merged constraints of both modes, what `repair_design` leaves of
 the slew and capacitance violations is repaired on the extraction by
@@ -269,7 +238,9 @@ The clock tree stage estimates clock wires at the resistance and
 capacitance that extraction gave run 011's routed trunk (17.8 ohm/um,
 0.117 fF/um), and balances the trees on that estimate. Since `9c6071e`
 (first in run 019) it first moves a leaf buffer that drives only clock
-pins and lies over 20 um from their centre to that centre.
+pins and lies over 20 um from their centre to that centre. Its balance
+step moves a far leaf onto a nearer parent net, which since `fa4b015`
+(first in run 024) is always an inner net of the tree, never a leaf net.
 
 `make signoff` builds all of them from a clean checkout, then runs
 `signoff run signoff/aachen_ldc.toml` and the project's own checks on the
@@ -302,6 +273,11 @@ checks 35. Run 019 took 4 h 54 min, with nothing else running until its sign-off
 detailed placement 22 minutes, clock tree 16, global route 12, route
 stage 2 h 24 min (detailed route 51 minutes, the ECO's two passes 1 h 32 min),
 finishing and views 24, the sign-off run 45 and the own checks 32 (with the release sign-off and a CI run beside them).
+Run 024 took 3 h 1 min to the final database: synthesis to detailed
+placement 20 minutes, clock tree 12, global route 13, route stage 2 h 12
+min (detailed route 65 minutes, the ECO's two passes 67), finishing 4;
+the views took 18 minutes and the whole sign-off run 1 h 25 min beside
+them and the own checks.
 `scripts/fit_layer_rc.py` fits per-layer wire values to a
 routed run's extraction; it is an analysis script, not a flow step (run
 015's record gives its fit).
