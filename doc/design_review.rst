@@ -246,7 +246,11 @@ gave SIGNOFF FAIL on a stale pending row and the clock slew at TT, with
 every other check and every own check passing (runs/018_closure_run.rst).
 Run 019, a clean ``make signoff`` of ``93b1866`` with an empty pending
 list, gave SIGNOFF PASS with every own check passing
-(runs/019_closure_run.rst); the rows name its figures.
+(runs/019_closure_run.rst); the rows name its figures. The RTL repaired
+after release 1.0 was signed off by run 024, a clean ``make signoff`` of
+``d89bd0f`` with SIGNOFF PASS and every own check passing
+(runs/024_repaired_signoff.rst), and the rows' layout figures were not
+renewed from it.
 
 .. list-table::
    :header-rows: 1
