@@ -96,7 +96,7 @@ where they help the comparison.
 | Mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 20 of 20 (100%); survivor 17 (equivalent, bench description) | met | run 024 |
 | Bench runs on the synthesized and final netlists (`gatesim`), BIST included | all pass | 24 of 24 items, BIST from all 4 starts on the final netlist | met | run 024 |
 | Standard cells | planned 175,000; the check allows 1.5 times | 176,768 at synthesis, 191,768 placed | met | run 024 |
-| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,774 um2 final (1.0: 23,929 um2) | over the plan | run 024 |
+| Standard-cell area | planned 12,000 um2 | 21,759 um2 at synthesis, 24,774 um2 final (1.0: 23,929 um2) | over the plan | run 024; synthesis area run 022, whose netlist run 024 repeated byte for byte |
 | Outline and starting utilization | 331.29 x 220.86 um, fixed at RTL freeze; 54% within one point (53.0% to 55.0%) | 54.54% at the floorplan, 58.8% placed (own check), 59.2% final with taps | met | run 024 |
 | Setup, extracted, OCV, uncertainty | 0 | func +7.1 ps SS, +160.6 ps TT, +212.7 ps FF; shift +1,403 ps SS | met | run 024 |
 | Hold, extracted | 0 | func +8.1 ps SS, +12.1 ps TT, +5.4 ps FF; shift +8.1, +12.1, +5.0 ps | met | run 024 |
