@@ -497,12 +497,15 @@ has probed every sampled line less than 16 lines after line 0 and the tile
 cache is idle. The tiles of the first lines are then in the cache before the
 lanes ask for them, and the stream does not stall on a start-up fill. The
 wait comes before the frame's first beat, once a frame, because the
-lookahead runs on across stripes. It is about 1,000 to 1,300 cycles at a
-128-pixel stripe with a 150-cycle memory, since the lead covers about three
-tile rows of the stripe, up to 30 tiles, and the fill engine completes a
-tile about every 38.5 cycles (section "Lookahead lead"). In the ``fisheye``
-run on the RTL of ``2f82a9a`` the first beat of the three full-height
-stripes came 1,005, 1,284 and 1,005 cycles after ``start``.
+lookahead runs on across stripes. The wait is about one fill round trip
+plus 38.5 cycles for each tile that the lead fetches (section "Lookahead
+lead"). The lead covers the footprints of lines 0 to 17, which at a source
+scale near one span three to five tile rows of up to ten tiles each. The
+entries are invalidated at the frame's start, and before the first pair a
+probe that finds no entry is dropped, so the lead fetches at most
+``TAG_ENTRIES`` tiles. At a 128-pixel stripe with a 150-cycle memory the
+round trip is 154 cycles and the lookahead's own start adds about 100, so
+the wait is at most about 154 + 64 x 38.5 + 100 = 2,720 cycles.
 
 Fill
 ----
